@@ -1,0 +1,123 @@
+Inselberg-SCE verification
+==========================
+
+The reference model in ``model/`` is bit-exact at the ports: it takes a
+scenario (configuration, weight and block packets, the faces that the two
+neighbors send) and gives every output stream word and every face word that
+the block sends. It writes the test cases in ``tests/cases/``, which the
+testbench reads. The testbench ``tb/sce_tb.sv`` drives the block from these
+files, plays both neighbors and the AHB master, and checks every word. It is
+written from :doc:`interface`, not from the RTL.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` written by ``model/cases.py``.
+All files are read with ``$readmemh``, one word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line format
+     - contents
+   * - ``meta.hex``
+     - 8 hex digits a line
+     - see below
+   * - ``in.hex``
+     - 65 hex digits: ``{3'b0, in_last, in_data}``
+     - input stream words in order
+   * - ``out.hex``
+     - 33 hex digits: ``{3'b0, out_last, out_data}``
+     - expected output stream words in order
+   * - ``w_rx.hex``, ``e_rx.hex``
+     - 36 hex digits: 144-bit link word
+     - words that the west (east) neighbor sends, faces only
+   * - ``w_tx.hex``, ``e_tx.hex``
+     - 36 hex digits: 144-bit link word
+     - words that the block must send west (east), faces only
+
+.. list-table:: meta.hex
+   :header-rows: 1
+
+   * - line
+     - value
+   * - 0
+     - number of words in ``in.hex``
+   * - 1
+     - number of words in ``out.hex``
+   * - 2
+     - number of words in ``w_rx.hex``
+   * - 3
+     - number of words in ``e_rx.hex``
+   * - 4
+     - number of words in ``w_tx.hex``
+   * - 5
+     - number of words in ``e_tx.hex``
+   * - 6
+     - ``CONFIG`` value (bit 0 west present, bit 1 east present)
+   * - 7
+     - ``COLUMNS``
+   * - 8
+     - number of blocks (trailers in ``out.hex``)
+   * - 9
+     - pairs over all blocks, as the kernel map counts them
+   * - 10
+     - index in ``in.hex`` of the first block header after the last weight
+       packet that the workload measures from (0 if unused)
+
+A file with no word holds one line of zeros, so that ``$readmemh`` always
+finds it. Link init and acknowledge words are not in the case files; the
+testbench's neighbors follow the link reset rules themselves.
+
+The neighbors send a face for a block only after the input stream has sent
+that block's header in the case, so the model's face matching follows from
+the file order. A case that tests face numbering holds the faces exactly as a
+misbehaving or reset neighbor would send them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it shows
+   * - ``test=workload``
+     - ``workload``
+     - several blocks of about 2,000 pairs back to back, no stalls; prints
+       ``FIGURE block_cycles``, ``FIGURE block_pairs`` and ``FIGURE columns``
+   * - ``test=stalls``
+     - ``mixed``
+     - random gaps and stalls on every port, both links skewed
+   * - ``test=reset_clk``
+     - ``mixed``
+     - ``rst_n`` alone in mid-block; the source keeps sending the cut
+       packet; a word offered in the first cycle after the reset; blocks sent
+       again and checked
+   * - ``test=reset_fclk``
+     - ``mixed``
+     - ``frst_n`` alone in mid-traffic with an AHB access in the first cycle
+       after it; computing is undisturbed; the ERROR response
+   * - ``test=edges``
+     - ``edges``
+     - absent neighbors, empty block, empty faces, halo-only rows (R2)
+   * - ``test=layers``
+     - ``layers``
+     - two layers back to back with the source never idle (R4)
+   * - ``test=budget``
+     - ``budget``
+     - 256 voxels in all pass; 256 stream voxels and one halo voxel, and 257
+       stream voxels, are flagged (R8); format errors
+   * - ``test=ahb``
+     - ``mixed``
+     - every register, W1C, interrupt, unmapped addresses
+   * - ``test=faces``
+     - ``faces``
+     - east face ahead of and interleaved with the west face (R1); old and
+       new face numbers (lost flags)
+   * - ``test=config``
+     - ``mixed``
+     - block 0 in the first cycle after configuration (R3); ``frst_n`` then
+       ``rst_n`` with the configured flag cleared
