@@ -93,8 +93,8 @@ covers it. Bench runs are named as in :doc:`verification`.
      - Renamed ``fclk`` in the locked limits and everywhere else.
      - ``signoff run --early`` in CI holds ``fclk`` to 2.5 ns
    * - R10
-     - At two columns one macro per column needs 432 words; three columns
-       give a fractional pass count.
+     - At two columns a store of one macro per column would need 432 lines
+       of 256; three columns give a fractional pass count.
      - medium
      - Weights stored as one store packed by tile; ``16/COLUMNS`` passes;
        goal ``block_cycles * columns / block_pairs`` at most 34; only 2 and
@@ -148,7 +148,9 @@ covers it. Bench runs are named as in :doc:`verification`.
        block, which the loader could take as a header.
      - high
      - Bit 255 of every input word marks a header; after a reset the loader
-       drops words until a header.
+       drops words until a header. Weight words carry 16 weights in bits
+       127:0, so that a weight's sign bit never lands in bit 255, and a layer
+       takes 432 words.
      - ``test=reset_clk`` (the source keeps sending the cut packet)
    * - S3
      - ``frst_n`` alone, then ``rst_n`` alone, sends the reset values of the

@@ -209,23 +209,33 @@ output voxel.
    * - bits
      - field
    * - 8j+7:8j
-     - byte j of the word, j = 0..31, signed INT8
+     - weight byte j of the half line, j = 0..15, signed INT8
+   * - 254:128
+     - 0, ignored
+   * - 255
+     - 0
 
-A weight packet is one header and exactly 216 words. Weights are numbered
-``W[o][i][dz][dy][dx]`` for output channel o, input channel i and offset
-(dx, dy, dz) in -1..1. They are packed by tile. A tile holds
-``8 x COLUMNS`` weights for one pass p, one offset and one input half h:
+A weight packet is one header and exactly 432 words, two for each of the 216
+lines of the weight store. Word 2k gives bytes 0..15 of line k and word 2k+1
+bytes 16..31. Each word carries 16 weights so that bit 255 of every input
+word stays free to mark a header (a full 32-byte word would put a weight's
+sign bit there).
+
+Weights are numbered ``W[o][i][dz][dy][dx]`` for output channel o, input
+channel i and offset (dx, dy, dz) in -1..1. They are packed by tile. A tile
+holds ``8 x COLUMNS`` weights for one pass p, one offset and one input half h:
 byte ``8c + r`` of the tile is ``W[p*COLUMNS + c][8h + r][dz][dy][dx]`` for
 column c and row r. Tile number ``t = p*54 + ((dz+1)*3 + (dy+1))*6 +
-(dx+1)*2 + h``. At ``COLUMNS`` = 4 a tile is one word, so word t is tile t.
-At ``COLUMNS`` = 2 word w holds tile 2w in bytes 0..15 and tile 2w+1 in bytes
-16..31. Both give 216 words for a 16-in, 16-out layer.
+(dx+1)*2 + h``. At ``COLUMNS`` = 4 a tile is one line, so line t is tile t.
+At ``COLUMNS`` = 2 line w holds tile 2w in bytes 0..15 and tile 2w+1 in bytes
+16..31. Both give 216 lines for a 16-in, 16-out layer.
 
 Packet rules:
 
-- Word k of a weight packet (k = 0..215) is written to weight store line k.
-  Words after the 216th are dropped; a short packet leaves the remaining
-  lines as they were.
+- Words 2k and 2k+1 of a weight packet (k = 0..215) are written together
+  to weight store line k. Words after the 432nd are dropped. A short packet
+  leaves the remaining lines as they were, and a line whose second word is
+  missing is not written.
 - A weight header is held (``in_ready`` low) until every block accepted
   before it has finished computing, so no block ever reads a weight of the
   next layer.
@@ -234,9 +244,14 @@ Packet rules:
 - A voxel word whose y is over 17, whose z is over 9, or which does not
   follow the previous voxel of its block in raster order is dropped and
   sets the block's format flag.
-- A header word inside a packet ends that packet at the word before it with
-  the format flag set (for a block) and starts a new packet.
-- A packet of reserved kind is dropped up to its ``in_last``.
+- A header word inside a packet ends that packet at the word before it,
+  sets the block's format flag if the packet is a block, and starts a new
+  packet. A block cut so sends its face end at the cut.
+- A packet of reserved kind is dropped up to its ``in_last`` or the next
+  header. A word that is neither a header nor inside a packet is dropped.
+- Raster order is checked against the last voxel of the block that passed
+  the range and order checks, including a voxel that the budget drops. A
+  voxel at the same position is out of order.
 - After a reset of the ``clk`` domain the block drops every word until a
   header word arrives. The rest of a packet interrupted by the reset is
   therefore never taken as a header.
@@ -254,7 +269,8 @@ invalid: it produces no data word, only its trailer, with an output count of 0.
 Output stream
 -------------
 
-For each valid block the block emits ``16/COLUMNS`` passes. Pass p gives one
+For each valid block with at least one output voxel the block emits
+``16/COLUMNS`` passes. Pass p gives one
 data word for each output voxel in raster order, then the next pass follows.
 After the last pass comes one trailer word with ``out_last`` = 1. An empty or
 invalid block gives the trailer alone.
@@ -293,7 +309,8 @@ invalid block gives the trailer alone.
 Channel o of output voxel v is the sum, over the 27 offsets (dx, dy, dz) for
 which the voxel at v + (dx, dy, dz) is stored, and over the 16 input channels
 i, of ``W[o][i][dz][dy][dx] * F[v + (dx, dy, dz)][i]``, with INT8 operands
-and the sum wrapped to 32 bits. Stored voxels are the block's stream voxels
+and the sum wrapped to 32 bits. The magnitude of a sum is at most
+27 x 16 x 128 x 128 = 7,077,888, so the wrap never acts. Stored voxels are the block's stream voxels
 and its received x halo voxels at x = -1 (west) and x = 32 (east).
 
 Halo links
@@ -329,7 +346,9 @@ that side a face: one face start with the block number, one data word for
 each stream voxel at the edge (x = 0 to the west, x = 31 to the east, in every
 row, halo rows included) in stream order, and one face end after the block's
 ``in_last``. A block with no edge voxel sends a face start and a face end,
-so an empty face still releases the neighbor. A voxel at x = 0 becomes the
+so an empty face still releases the neighbor. A face carries every edge voxel
+that passes the range and order checks, including voxels that the budget
+drops, so a face never depends on the timing of the two links. A voxel at x = 0 becomes the
 west neighbor's x = 32 voxel, and x = 31 becomes the east neighbor's x = -1.
 
 A received face belongs to the oldest loaded block that still waits for a
@@ -340,6 +359,10 @@ face from that side. Its face start is compared with that block's number
 - older: the face is dropped up to its face end;
 - newer: the awaited face is closed as lost (trailer flag) and the newer
   face start waits for its own block.
+
+A face start that arrives inside a stored face closes that face as lost; the
+halo voxels already stored stay, and the face start is then compared as
+above. The block number of a face end is not compared.
 
 A face start that arrives before its block's header has been taken waits in
 the receive FIFO, which then returns no credits. Data and face end words that

@@ -13,8 +13,9 @@ Data flow
 ---------
 
 A layer's weights come first on the input stream, then one block at a time.
-The loader writes the weights into the weight store, four 256x64 macros read
-as one 256-bit word. For a block it writes the voxels' channels into the
+The loader puts each 256-bit line of the weight store together from two
+128-bit input words and writes it into four 256x64 macros read as one word,
+so a layer takes 432 input words. For a block it writes the voxels' channels into the
 loading feature buffer and one line per row into the loading bitmap buffer.
 Voxels at x = 0 and x = 31 are also sent to the neighbors as faces. The halo
 store writes the neighbors' face voxels into the same buffers.

@@ -61,7 +61,7 @@ All files are read with ``$readmemh``, one word a line.
    * - 8
      - number of blocks (trailers in ``out.hex``)
    * - 9
-     - pairs over all blocks, as the kernel map counts them
+     - pairs over all blocks, each pair counted once for the block (not once a pass)
    * - 10
      - index in ``in.hex`` of the first block header after the last weight
        packet that the workload measures from (0 if unused)
@@ -109,7 +109,8 @@ Runs
    * - ``test=budget``
      - ``budget``
      - 256 voxels in all pass; 256 stream voxels and one halo voxel, and 257
-       stream voxels, are flagged (R8); format errors
+       stream voxels, are flagged (R8); format errors; a stray word, a
+       reserved packet and a weight packet cut by a header
    * - ``test=ahb``
      - ``mixed``
      - every register, W1C, interrupt, unmapped addresses
