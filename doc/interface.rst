@@ -375,16 +375,35 @@ has ended, each present side's face has ended or been closed as lost, and the
 previous block has been issued.
 
 Link reset. The first word that a side sends after its ``clk`` reset is a
-link init. Until it has received a link init or a link acknowledge, it drops
-every received word and counts no credit. A side that receives a link init
-empties its receive FIFO, sets its transmit credits to 0, closes any face it
-was storing from that side as lost, sends a link acknowledge and then returns
-4 credits, one a cycle. A side that receives a link acknowledge returns 4
-credits unless it has returned them since its own reset. After a link init or
-its own reset, a side drops received words up to the next face start. The
-words of a face that was cut by the neighbor's reset therefore never complete
-a face. This holds for either side reset alone and for both with releases any
-number of cycles apart; no credit is lost or created.
+link init, in the first cycle after the reset ends; in that cycle the side
+still ignores its receive pins. Until it has received a link init or a link
+acknowledge, a side drops every received word, returns no credit for it and
+counts no received credit.
+
+A side that receives a link init empties its receive FIFO and sets its
+transmit credits to 0, so a credit that arrives in the same cycle is lost. It
+closes any face it was storing from that side as lost and sends a link
+acknowledge two cycles after the init was on its receive pins. It returns no
+credit in the cycle of the acknowledge, and from the next cycle it returns 4
+credits, one a cycle, in place of any credits it still owed. A side that
+receives a link acknowledge returns 4 credits in the same way, unless it has
+received a link init or a link acknowledge since its own reset. A received
+credit counts from the cycle after the init or acknowledge that brought the
+side up.
+
+After its own reset or a received link init, a side drops received words up
+to the next face start. Each word dropped so returns one credit, as a word
+removed from the FIFO does, because the neighbor spent a credit on it. The
+words of a face that was cut by a reset therefore never complete a face.
+
+An internal reset of at least two cycles swallows any acknowledge that
+answers an init sent before that reset. A side that took such an
+acknowledge would count old credits and then a second grant. With ``rst_n``
+low for 4 cycles the internal reset lasts at least three. The rules hold for
+either side reset alone and for both with releases any number of cycles
+apart, and no credit is lost or created. They are model-checked in
+``formal/halo_link.m`` (``make model``), which leaves out cycle timing, the
+send queue and block-number matching, and uses a FIFO of 2 words.
 
 A side whose neighbor is absent (``CONFIG``) sends no face and does not wait
 for one. Its link still sends a link init after reset. The chip ties an absent
@@ -546,3 +565,13 @@ Requests that meet
        header is taken
    * - weight header while blocks of the previous layer are queued
      - the header waits until they have finished computing
+   * - link init and a received credit in one cycle
+     - the transmit credits become 0
+   * - link acknowledge and a received credit in one cycle
+     - the credit counts only if the side was already up; a side that follows
+       these rules never sends the two together
+   * - pop and a received link init in one cycle
+     - the popped word is older than the init and is taken; the FIFO is then
+       emptied and 4 credits are owed
+   * - link word arriving with the receive FIFO full
+     - a protocol error; the word is dropped without a credit
