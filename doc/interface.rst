@@ -467,11 +467,14 @@ states.
      - 15:0 block number, 19:16 flags of the last completed block
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
-``IRQ_STATUS`` bits are set when the compute side reports a new block
-count or a new flag, and a write of 1 clears them. If a set and a clear
-meet in one cycle, the set wins. ``STATUS``, ``BLOCK_COUNT`` and
-``LAST_TRAILER`` follow the compute side with a delay of a few ``fclk``
-cycles.
+Bit 0 of ``IRQ_STATUS`` is set when at least one block has completed since
+the last handshake, and bits 1 to 3 when a completed block carried the
+overflow, format or either face-lost flag. A reset of the compute side
+changes ``BLOCK_COUNT`` but sets nothing. A write of 1 clears a bit, and if a
+set and a clear meet in one cycle, the set wins. ``STATUS``, ``BLOCK_COUNT``
+and ``LAST_TRAILER`` follow the compute side within 16 ``fclk`` cycles (13
+measured). After ``frst_n`` they read 0 until the first handshake completes,
+and the handshake count starts again from 0.
 
 Configuration crossing
 ----------------------
@@ -522,7 +525,10 @@ before it serves transfers. A master whose data phase was waiting on this
 slave during the reset, or whose address phase was taken during it, sees the
 ERROR, so no write is lost with an OKAY. A master with no data phase on this
 slave ignores it. An address phase taken in the second ERROR cycle is served
-normally.
+normally. An address phase taken in the first ERROR cycle can only come when
+another slave drove ``ahb_hready``, so nothing waits on this slave; the
+transfer is then served normally and the second ERROR cycle is not given.
+During the reset ``ahb_hresp`` is 0.
 
 A reset of ``clk`` alone loses the blocks that were loading or computing and
 their outputs. The chip sends them again; their neighbors flag the faces
