@@ -4,9 +4,9 @@ Inselberg-SCE interface
 The block ``sce`` has two clocks. ``clk`` (941 ps) runs the input stream, the
 halo links, the compute pipeline and the output stream. ``fclk`` (2.5 ns,
 asynchronous to ``clk``) runs the AHB-Lite slave. Every number in this
-document is exact unless it is called an estimate. ``COLUMNS`` is 4 in the
-delivered design and may be set to 2; 3 is not allowed because 16 output
-channels do not divide into 3 columns.
+document is exact unless it is called an estimate. ``COLUMNS`` is 2 in the
+delivered design, chosen from the trial synthesis, and the RTL also builds at
+4; 3 is not allowed because 16 output channels do not divide into 3 columns.
 
 Ports
 -----

@@ -162,17 +162,45 @@ next read comes after the write. The output FIFO has 8 words. A token that
 will send a word is issued only when a word slot is reserved for it, so the
 pipeline never stalls after S0.
 
+Array width
+~~~~~~~~~~~
+
+The array was planned at four columns, with two to four allowed after trial
+synthesis, and the count was to be set so that the block comes nearest
+50,000 placed cells. The first synthesis of the whole RTL gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - standard cells
+     - flip-flops
+     - cell area (um2)
+   * - 4
+     - 55,676
+     - 10,790
+     - 7,390
+   * - 2
+     - 43,241
+     - 8,822
+     - 5,720
+
+Placement adds buffers and resized cells to either figure, so four columns
+can only move further above 50,000 and two columns come nearer. The block
+uses two columns. Throughput per pair column is the same at both widths;
+two columns take twice the cycles a block.
+
 Throughput
 ~~~~~~~~~~
 
 A pair takes two array cycles in each of ``16/COLUMNS`` passes. Each pass adds
 54 tile loads, and the block adds two cycles a drain read and about 20 cycles
 of pipeline fill. A block of P pairs and V output voxels therefore takes about
-``2*P*16/COLUMNS + 54*16/COLUMNS + 2*V + 20`` cycles. At four columns, 2,000
-pairs and 120 output voxels that is 16,000 + 216 + 240 + 20 = 16,476 cycles, or
-8.24 cycles a pair. The locked goal is ``block_cycles * columns / block_pairs``
-at most 34, which is 32.9 here. Two columns double the pair term and keep the
-goal figure the same; three are not allowed. The kernel map needs two bitmap
+``2*P*16/COLUMNS + 54*16/COLUMNS + 2*V + 20`` cycles. At two columns, 2,000
+pairs and 120 output voxels that is 32,000 + 432 + 240 + 20 = 32,692 cycles,
+or 16.3 cycles a pair. The locked goal is ``block_cycles * columns /
+block_pairs`` at most 34, which is 32.7 here. Four columns halve the pair term
+and give 32.9; three are not allowed. The kernel map needs two bitmap
 reads a row pair and one cycle a pair, so it runs ahead of the array through
 the pair FIFO for any block of more than about 1.2 pairs an output voxel.
 
@@ -296,7 +324,7 @@ Floorplan
 ---------
 
 The outline is 1:2, width to height, at 53% utilization. The macros take
-8,427 um2 (five 256x64 at 702 um2 and three 256x128 at 1,404 um2,
+8,427 um2 (six 256x64 at 702 um2 and three 256x128 at 1,404 um2,
 rounded). With about 5,300 um2 of standard cells (estimate, trial synthesis
 to confirm) the core is about 114 x 228 um.
 

@@ -339,7 +339,7 @@ def flag_names(flags):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--columns", type=int, default=4)
+    parser.add_argument("--columns", type=int, default=2)
     parser.add_argument("--output", type=pathlib.Path, default=CASE_FOLDER)
     parser.add_argument("--blocks", action="store_true", help="list every block")
     arguments = parser.parse_args()
