@@ -236,9 +236,9 @@ Packet rules:
   to weight store line k. Words after the 432nd are dropped. A short packet
   leaves the remaining lines as they were, and a line whose second word is
   missing is not written.
-- A weight header is held (``in_ready`` low) until every block accepted
-  before it has finished computing, so no block ever reads a weight of the
-  next layer.
+- A weight header is held (``in_ready`` low) until the array has released
+  every block accepted before it, after that block's last tile load, so no
+  block ever reads a weight of the next layer.
 - A block header is held until a feature and bitmap buffer pair is free.
   A header with ``in_last`` set is an empty block.
 - A voxel word whose y is over 17, whose z is over 9, or which does not
@@ -366,7 +366,8 @@ above. The block number of a face end is not compared.
 
 A face start that arrives before its block's header has been taken waits in
 the receive FIFO, which then returns no credits. Data and face end words that
-are not inside a stored face are dropped. Each row holds at most one halo
+are not inside a stored face are dropped, and so is a data word whose y is
+over 17 or whose z is over 9. Each row holds at most one halo
 voxel a side. Halo voxels are written from feature address 255 downward in
 arrival order over both links, and the row records the address, so the two
 links may interleave in any way. A halo voxel waits until the loader has
@@ -570,7 +571,10 @@ Requests that meet
      - the face start waits in the FIFO and credits stop until its block's
        header is taken
    * - weight header while blocks of the previous layer are queued
-     - the header waits until they have finished computing
+     - the header waits until the array has released them
+   * - hand-over of a block against its last halo write
+     - the block is offered to the kernel map only after its last halo
+       read-modify-write has written the bitmap line
    * - link init and a received credit in one cycle
      - the transmit credits become 0
    * - link acknowledge and a received credit in one cycle
