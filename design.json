@@ -1,0 +1,87 @@
+{
+  "top": "sce",
+  "files": [
+    "rtl/sce_fifo.sv",
+    "rtl/sce_sync.sv",
+    "rtl/sce_reset_sync.sv",
+    "rtl/sce_clock_gate.sv",
+    "rtl/sce_sram_256x64.sv",
+    "rtl/sce_sram_256x128.sv",
+    "rtl/sce_ahb.sv",
+    "rtl/sce_cdc.sv",
+    "rtl/sce_halo_link_queue.sv",
+    "rtl/sce_halo_link.sv",
+    "rtl/sce_input.sv",
+    "rtl/sce_loader.sv",
+    "rtl/sce_buffers.sv",
+    "rtl/sce_halo_store.sv",
+    "rtl/sce_front.sv",
+    "rtl/sce_kernel_map.sv",
+    "rtl/sce_array.sv",
+    "rtl/sce_psum.sv",
+    "rtl/sce_output.sv",
+    "rtl/sce_core.sv",
+    "rtl/sce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "fclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "frst_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "sce_tb",
+    "files": [
+      "tb/sce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "column_cycles_per_pair",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Functionality-Based PIM Accelerator for DCNNs"
+    ]
+  }
+}
