@@ -141,7 +141,8 @@ another.
    * - S1
      - macro output
    * - S2
-     - feature line, weight word; stationary tile written by a load
+     - feature line; stationary tile written by a load straight from the
+       weight macro's output
    * - S3
      - 8 INT8 features of the half, selected 8 x ``COLUMNS`` tile
    * - S4
@@ -156,7 +157,10 @@ another.
      - psum write of entry + sum, captured output word
 
 A load and a pair both act on the stationary tiles at S2, so a pair always
-uses the tiles loaded before it in token order. A pair reads the psum at S6
+uses the tiles loaded before it in token order. The kernel map takes the next
+block as soon as it has issued the previous block's trailer token, so for a
+few cycles two blocks are in flight: bitmap reads go to the buffer of the
+block taken last and feature reads to the oldest block not yet released. A pair reads the psum at S6
 and writes it one cycle later. Pairs and drain reads take two cycles, so the
 next read comes after the write. The output FIFO has 8 words. A token that
 will send a word is issued only when a word slot is reserved for it, so the
