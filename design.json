@@ -50,6 +50,8 @@
   "bench": {
     "top": "sce_tb",
     "files": [
+      "tb/sce_tb_ahb.sv",
+      "tb/sce_tb_link.sv",
       "tb/sce_tb.sv"
     ],
     "inc": [],
@@ -57,8 +59,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=tests/cases/workload +seed=1",
+      "+test=stalls +case=tests/cases/mixed +seed=1",
+      "+test=reset_clk +case=tests/cases/mixed +seed=3",
+      "+test=reset_fclk +case=tests/cases/mixed +seed=4",
+      "+test=edges +case=tests/cases/edges +seed=1",
+      "+test=edges +case=tests/cases/edges_east_absent +seed=1",
+      "+test=layers +case=tests/cases/layers +seed=1",
+      "+test=budget +case=tests/cases/budget +seed=1",
+      "+test=ahb +case=tests/cases/mixed +seed=1",
+      "+test=faces +case=tests/cases/faces +seed=1",
+      "+test=config +case=tests/cases/mixed +seed=1",
+      "+test=reset_clk +case=tests/cases/faces +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

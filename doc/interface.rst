@@ -322,6 +322,8 @@ wire running back. A word moves at each edge at which ``tx_valid`` is 1; the
 receiver has no ready. The receiver holds a FIFO of 4 words and returns one
 credit per word that it removes. A sender spends one credit for each data,
 face start and face end word, and none for link init or link acknowledge.
+A sender never sends a reserved type; a receiver drops such a word and
+returns no credit for it.
 
 .. list-table:: Link word
    :header-rows: 1
@@ -329,7 +331,8 @@ face start and face end word, and none for link init or link acknowledge.
    * - bits
      - field
    * - 139:137
-     - type: 0 data, 1 face start, 2 face end, 3 link init, 4 link acknowledge
+     - type: 0 data, 1 face start, 2 face end, 3 link init, 4 link
+       acknowledge, 5 to 7 reserved
    * - 127:0
      - data: channels of the voxel, as in the voxel word
    * - 132:128
