@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS with
+scan flops, 5% OCV and 28 ps of setup uncertainty, ideal clocks before the
+clock tree. Placed cells count standard cells without taps or fill. The
+records below give the reports' own lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS clk (ns)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - placed cells
+   * - :doc:`synth_trial`
+     - 48a7773
+     - synthesis, ``COLUMNS`` 4 and 2
+     - -55.7 (4)
+     - -1.29 (4)
+     - not run
+     - not run
+     - not run
+     - 7,390 (4), 5,720 (2)
+     - 55,676 (4), 43,241 (2) synthesized
+   * - :doc:`run1`
+     - 48a7773
+     - global placement, quick global route
+     - -133.1 (placed), -169.1 (global route)
+     - -9.40, -23.57
+     - not run
+     - none
+     - not run
+     - 6,421
+     - 43,200
