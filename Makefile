@@ -1,0 +1,158 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/sce
+NETLIST ?= $(BUILD)/1_synth.v
+SDC ?= constraints/sce_func.sdc
+THREADS ?= 4
+export BUILD NETLIST SDC THREADS
+
+OPENROAD := openroad -no_splash -exit
+CHECK := openroad -python -exit scripts/check_floorplan.py
+STAMP := python3 scripts/stamp.py
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth floorplan place place-report cts route final signoff
+.PHONY: check-floorplan check-floorplan-bad signoff-early ci-bench ci-flow ci clean-flow FORCE
+
+# A stage is redone when the content of its inputs changes. Each stamp is
+# refreshed on every run but rewritten only when the hash of its inputs moves.
+$(STAMPS) $(LOGS):
+	mkdir -p $@
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth.stamp: FORCE | $(STAMPS)
+	$(STAMP) $@ $(RTL) flow/synth.tcl
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.stamp | $(LOGS)
+	TMPDIR=/tmp yosys -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+
+# FLOORPLAN AND GRID
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan.stamp: $(NETLIST) FORCE | $(STAMPS)
+	$(STAMP) $@ $(NETLIST) flow/floorplan.tcl flow/scan.tcl flow/platform.tcl
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.stamp | $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+
+$(STAMPS)/pdn.stamp: $(BUILD)/2_1_floorplan.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/platform.tcl
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/pdn.stamp | $(LOGS)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
+
+# PLACEMENT
+place: $(BUILD)/3_place.odb
+
+$(STAMPS)/place.stamp: $(BUILD)/2_floorplan.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/2_floorplan.odb $(SDC) flow/place.tcl flow/timing.tcl flow/scan.tcl flow/platform.tcl
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.stamp | $(LOGS)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+place-report: $(BUILD)/reports/place_summary.txt
+
+$(STAMPS)/place_report.stamp: $(BUILD)/3_place.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/3_place.odb $(SDC) flow/report.tcl flow/timing.tcl flow/platform.tcl
+
+$(BUILD)/reports/place_summary.txt: $(STAMPS)/place_report.stamp | $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_report.log
+
+# LATER STAGES
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts.stamp: $(BUILD)/3_place.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/3_place.odb $(SDC) flow/cts.tcl flow/timing.tcl flow/platform.tcl
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp | $(LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+route: $(BUILD)/5_route.odb
+
+$(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC) flow/route.tcl flow/timing.tcl flow/platform.tcl
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+final: $(BUILD)/6_final.odb
+
+$(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/5_route.odb flow/final.tcl flow/platform.tcl
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.stamp | $(LOGS)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+signoff: final
+	signoff run signoff/sce.toml
+
+# CHECKS
+check-floorplan: $(BUILD)/3_place.odb
+	$(CHECK) $(BUILD)/3_place.odb --flow flow 2>&1 | tee $(BUILD)/reports/check_floorplan.txt
+
+# The bad case breaks a copy of the placed database and names the checks that
+# must fail on it. The run passes only if the check fails on every one.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad: $(BUILD)/3_place.odb
+	$(OPENROAD) $(BAD_CASE)/break.tcl 2>&1 | tee $(LOGS)/check_floorplan_bad.log
+	! $(CHECK) $(BUILD)/floorplan_bad.odb --flow $(BAD_CASE) 2>&1 | tee $(BUILD)/reports/check_floorplan_bad.txt
+	while read -r item; do \
+	  grep -q "^FAIL $$item:" $(BUILD)/reports/check_floorplan_bad.txt || { echo "bad case: $$item did not fail"; exit 1; }; \
+	done < $(BAD_CASE)/expected_failures.txt
+	@echo "bad case: every expected check failed"
+
+signoff-early: $(BUILD)/3_place.odb
+	signoff run signoff/sce.toml --early $(BUILD)/3_place.odb --out build/signoff-early
+
+ci-flow: check-floorplan check-floorplan-bad signoff-early
+
+# SIMULATION AND MODELS
+SIM := build/sim
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j $(THREADS)
+
+.PHONY: bench pair model model-test cases ci-bench ci
+
+bench:
+	mkdir -p $(SIM)
+	$(VERILATOR) --top-module sce_tb --Mdir $(SIM)/bench -o bench tb/models/kit_cells.sv $(RTL_FILES) \
+	  tb/sce_tb_ahb.sv tb/sce_tb_link.sv tb/sce_tb.sv > $(SIM)/bench.log 2>&1 || { tail -20 $(SIM)/bench.log; exit 1; }
+	python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
+	  while read -r run; do \
+	    $(SIM)/bench/bench $$run +period_ns=0.941 > $(SIM)/run.log 2>&1; \
+	    tail -1 $(SIM)/run.log | grep -qx "BENCH PASS" || { echo "FAIL $$run"; tail -5 $(SIM)/run.log; exit 1; }; \
+	    echo "PASS $$run"; \
+	  done
+
+pair:
+	mkdir -p $(SIM)
+	$(VERILATOR) --top-module sce_pair_tb --Mdir $(SIM)/pair -o pair tb/models/kit_cells.sv $(RTL_FILES) \
+	  tb/sce_tb_ahb.sv tb/sce_tb_link.sv tb/sce_pair_tb.sv > $(SIM)/pair.log 2>&1 || { tail -20 $(SIM)/pair.log; exit 1; }
+	$(SIM)/pair/pair +period_ns=0.941 | tee $(SIM)/pair_run.log | tail -3
+	tail -1 $(SIM)/pair_run.log | grep -qx "BENCH PASS"
+
+model:
+	$(MAKE) -C formal model
+
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/cases.py
+
+ci-bench:
+	signoff run signoff/sce.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+
+ci: model-test ci-bench ci-flow
+
+clean-flow:
+	rm -rf $(STAMPS) $(BUILD)/[2-6]_* $(BUILD)/floorplan_bad.odb
+	rm -f $(BUILD)/reports/3_place_* $(BUILD)/reports/place_* $(BUILD)/reports/check_floorplan*
+
+FORCE:
