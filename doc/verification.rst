@@ -90,7 +90,8 @@ Runs
        ``FIGURE block_cycles``, ``FIGURE block_pairs`` and ``FIGURE columns``
    * - ``test=stalls``
      - ``mixed``
-     - random gaps and stalls on every port, both links skewed
+     - random gaps and stalls on every port, both links skewed; the
+       neighbors also send words of the reserved link types
    * - ``test=reset_clk``
      - ``mixed``
      - ``rst_n`` alone in mid-block; the source keeps sending the cut
@@ -110,15 +111,25 @@ Runs
      - ``budget``
      - 256 voxels in all pass; 256 stream voxels and one halo voxel, and 257
        stream voxels, are flagged (R8); format errors; a stray word, a
-       reserved packet and a weight packet cut by a header
+       reserved packet and a weight packet cut by a header; a block of 96
+       stream and 160 halo voxels
    * - ``test=ahb``
      - ``mixed``
      - every register, W1C, interrupt, unmapped addresses
    * - ``test=faces``
      - ``faces``
      - east face ahead of and interleaved with the west face (R1); old and
-       new face numbers (lost flags)
+       new face numbers (lost flags); reserved link types
    * - ``test=config``
      - ``mixed``
      - block 0 in the first cycle after configuration (R3); ``frst_n`` then
-       ``rst_n`` with the configured flag cleared
+       ``rst_n`` with the configured flag cleared; in test mode both reset
+       pins close their ports without synchronizer edges
+
+The neighbors compare every credited word that the block sends with its
+expected place in the faces, including words that a receiver would drop
+before a face start. After the block's reset, a neighbor that finishes a face
+cut by it waits for all four credits to return before its next face.
+
+The last run in ``design.json`` is ``test=reset_clk`` on the ``faces`` case,
+in which a neighbor must finish a face that the block's reset cut.

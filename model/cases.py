@@ -277,6 +277,18 @@ def budget(columns):
     # recovery
     voxels = scene.fill(set(scatter(generator, 24)) | edge_pairs(generator, "west", 2) | edge_pairs(generator, "east", 2))
     scene.block(0x0408, voxels)
+
+    # Exactly the budget with 160 halo voxels, so the halo addresses run from 255 down to 96. Every halo voxel
+    # sits beside an output voxel, so a halo feature written to a wrong address shows in the sums. The west
+    # sheets lie in rows 0 to 89 and the east sheets in rows 90 to 179.
+    coordinates = set()
+    for side, zs in (("west", range(0, 5)), ("east", range(5, 10))):
+        edge = model.EDGE_X[side]
+        halo = model.HALO_X[side]
+        coordinates |= {(edge, y, z) for z in zs[1:4] for y in range(1, model.GRID_Y - 1)}
+        rows = [(y, z) for z in zs for y in range(model.GRID_Y)]
+        coordinates |= {(halo, y, z) for y, z in generator.sample(rows, 80)}
+    scene.block(0x0409, scene.fill(coordinates))
     return scene
 
 

@@ -32,6 +32,7 @@ module sce_tb;
   logic frst_n = 1'b0;
   logic west_rst_n = 1'b0;
   logic east_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   longint cycle = 0;
   int reset_low_edges = 0;           // clk edges with rst_n low, kept until two edges after it rises
   int reset_high_edges = 0;
@@ -107,7 +108,7 @@ module sce_tb;
     .ahb_hreadyout    (ahb_hreadyout),
     .ahb_hresp        (ahb_hresp),
     .ahb_irq          (ahb_irq),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .scan_in          (8'h00),
     .scan_out         (scan_out)
@@ -232,6 +233,10 @@ module sce_tb;
   int unsigned east_send_gap = 0;
   int unsigned west_start_delay = 0;
   int unsigned east_start_delay = 0;
+  int unsigned west_reserved = 0;
+  int unsigned east_reserved = 0;
+  logic [7:5]  west_reserved_sent;
+  logic [7:5]  east_reserved_sent;
   int          header_epoch [65536] = '{default: 0};   // epoch in which each block number's header moved
   int          epoch = 1;
 
@@ -260,11 +265,13 @@ module sce_tb;
     .drain_pause_pct (west_drain_pause),
     .send_gap_pct    (west_send_gap),
     .start_delay     (west_start_delay),
+    .reserved_pct    (west_reserved),
     .seed            (seed),
     .all_sent        (west_all_sent),
     .all_received    (west_all_received),
     .credits_held    (west_credits),
     .quiet           (west_quiet),
+    .reserved_sent   (west_reserved_sent),
     .errors          (west_errors)
   );
 
@@ -290,11 +297,13 @@ module sce_tb;
     .drain_pause_pct (east_drain_pause),
     .send_gap_pct    (east_send_gap),
     .start_delay     (east_start_delay),
+    .reserved_pct    (east_reserved),
     .seed            (seed),
     .all_sent        (east_all_sent),
     .all_received    (east_all_received),
     .credits_held    (east_credits),
     .quiet           (east_quiet),
+    .reserved_sent   (east_reserved_sent),
     .errors          (east_errors)
   );
 
@@ -592,6 +601,81 @@ module sce_tb;
                                  block_count != 0}, 32'hF, "IRQ_STATUS after the blocks");
   endtask
 
+  // A run that has the neighbors send reserved link words must have sent every reserved type.
+  task automatic expect_reserved_sent();
+    if (config_value[0] && west_reserved != 0 && west_reserved_sent !== 3'b111) begin
+      complain($sformatf("the west neighbor sent reserved types 7, 6, 5 as %b, not all three", west_reserved_sent));
+    end
+    if (config_value[1] && east_reserved != 0 && east_reserved_sent !== 3'b111) begin
+      complain($sformatf("the east neighbor sent reserved types 7, 6, 5 as %b, not all three", east_reserved_sent));
+    end
+  endtask
+
+  // In test mode the internal resets come straight from the pins, so the ports close from the first edge after
+  // a reset pin falls, not the third. Scan shift stays off. Test mode ends while the pin is still low, so the
+  // release takes the synchronizers' path that the other checks follow.
+  task automatic test_mode_resets();
+    logic [31:0] state;
+    state = seed * 32'h6C07_8965 + 32'h3;
+
+    // FABRIC RESET
+    if (ahb_hreadyout !== 1'b1) begin
+      complain("ahb_hreadyout is not 1 with the slave idle before the test mode reset");
+    end
+    test_mode = 1'b1;
+    @(posedge fclk);
+    #(2.5 * (0.1 + 0.8 * real'(draw(state) % 1000) / 1000.0));
+    frst_n = 1'b0;
+    fabric_resets++;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge fclk);
+      #0.2;
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
+        complain($sformatf("test mode: hreadyout %b hresp %b after fclk edge %0d with frst_n low", ahb_hreadyout,
+                           ahb_hresp, edge_count));
+      end
+    end
+    test_mode = 1'b0;
+    fabric_clocks(2);
+    #0.6;
+    frst_n = 1'b1;
+    await_fabric_ready();
+
+    // COMPUTE RESET
+    // The compute side keeps its configuration through the fabric reset, so the idle block still takes words.
+    clocks(2);
+    if (in_ready !== 1'b1) begin
+      complain("in_ready is not 1 with the block idle and configured before the test mode reset");
+    end
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'(draw(state) % 1000) / 1000.0));
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+      if (in_ready !== 1'b0 || out_valid !== 1'b0 || halo_w_tx_valid !== 1'b0 || halo_e_tx_valid !== 1'b0 ||
+          halo_w_rx_credit !== 1'b0 || halo_e_rx_credit !== 1'b0) begin
+        complain($sformatf("test mode: in_ready %b out_valid %b tx_valid %b%b rx_credit %b%b after clk edge %0d with rst_n low",
+                           in_ready, out_valid, halo_w_tx_valid, halo_e_tx_valid, halo_w_rx_credit, halo_e_rx_credit,
+                           edge_count));
+      end
+    end
+    test_mode = 1'b0;
+    clocks(2);
+    release_rst_n();
+
+    // RECOVERY
+    configure();
+    for (int i = 0; i < 2000 && in_ready !== 1'b1; i++) begin
+      @(posedge clk);
+    end
+    if (in_ready !== 1'b1) begin
+      complain("in_ready stays low after the test mode resets and a new configuration");
+    end
+    $display("INFO test mode resets checked at cycle %0d", cycle);
+  endtask
+
   // TESTS
   task automatic run_plain();
     configure();
@@ -664,6 +748,8 @@ module sce_tb;
     east_send_gap = 10;
     west_start_delay = 3;
     east_start_delay = 40;
+    west_reserved = 2;
+    east_reserved = 4;
     configure();
     last_count = 0;
     fork
@@ -691,6 +777,7 @@ module sce_tb;
     join
     expect_block_count(block_count);
     expect_irq_status();
+    expect_reserved_sent();
   endtask
 
   task automatic run_reset_clk();
@@ -952,6 +1039,7 @@ module sce_tb;
     end
     await_done();
     expect_block_count(block_count);
+    test_mode_resets();
   endtask
 
   // MAIN
@@ -1031,8 +1119,11 @@ module sce_tb;
           west_drain_pause = 4;
           east_drain_pause = 2;
           sink_stall = 20;
+          west_reserved = 3;
+          east_reserved = 3;
         end
         run_plain();
+        expect_reserved_sent();
       end
       default: complain($sformatf("unknown test %s", test));
     endcase

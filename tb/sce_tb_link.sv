@@ -23,11 +23,13 @@ module sce_tb_link #(
   input  int unsigned  drain_pause_pct,
   input  int unsigned  send_gap_pct,
   input  int unsigned  start_delay,
+  input  int unsigned  reserved_pct,
   input  int unsigned  seed,
   output logic         all_sent,
   output logic         all_received,
   output int           credits_held,
   output logic         quiet,
+  output logic [7:5]   reserved_sent,
   output int           errors
 );
 
@@ -121,7 +123,6 @@ module sce_tb_link #(
   logic init_owed = 1'b0;
   logic ack_owed = 1'b0;
   int   ack_wait = 0;
-  logic drop_to_start = 1'b1;
   int   grants_owed = 0;
   int   our_credits = 0;             // credits for words we send
   int   block_credits = 0;           // credits the block holds for words it sends us
@@ -134,7 +135,11 @@ module sce_tb_link #(
   logic face_open = 1'b0;            // a face start of ours went out without its face end
   logic tail_active = 1'b0;          // finishing a cut face before the resent faces
   int   tail_end = 0;
+  int   tail_words = 0;
+  logic tail_settle = 1'b0;          // the cut face is sent, and every credit it spent must come back
+  int   credit_wait = 0;
   int   resume_index = 0;
+  int   reserved_count = 0;
   int unsigned rewinds = 0;          // resends of the block that the face lists have followed
   int   block_low_edges = 0;
   int   block_high_edges = 0;
@@ -150,6 +155,7 @@ module sce_tb_link #(
     all_received = 1'b0;
     credits_held = 0;
     quiet = 1'b0;
+    reserved_sent = '0;
     errors = 0;
   end
 
@@ -201,6 +207,7 @@ module sce_tb_link #(
           tail_end++;
         end
         tail_active = 1'b1;
+        tail_words = tail_end - send_index + 1;
         $display("INFO %s link sends the last %0d words of a face cut by the block's reset",
                  SIDE == "w" ? "west" : "east", tail_end - send_index + 1);
       end else begin
@@ -215,7 +222,6 @@ module sce_tb_link #(
     ack_owed = 1'b1;
     ack_wait = 1;
     link_up = 1'b1;
-    drop_to_start = 1'b1;
     start_wait = 0;
   endtask
 
@@ -237,8 +243,12 @@ module sce_tb_link #(
         link_up = 1'b1;
       end
       DATA, FACE_START, FACE_END: begin
-        // Before our link is up the block may still spend credits from before our reset.
+        // Before our link is up the block may still spend credits from before our reset. We drop those
+        // words, but they are still the block's next face words.
         if (!link_up) begin
+          if (block_reset_seen) begin
+            check_face_word(word, position);
+          end
           return;
         end
         if (block_credits <= 0) begin
@@ -259,11 +269,9 @@ module sce_tb_link #(
     endcase
   endtask
 
+  // A receiver drops words up to the next face start after a reset or a link init, but the block sends them as
+  // part of its faces all the same, so every credited word is checked in its place.
   task automatic check_face_word(input logic [143:0] word, input int position);
-    if (drop_to_start && kind(word) != FACE_START) begin
-      return;
-    end
-    drop_to_start = 1'b0;
     if (position >= expect_count) begin
       complain($sformatf("face word beyond the %0d expected: %036h", expect_count, word));
     end else if (word !== expect_words[position]) begin
@@ -292,12 +300,13 @@ module sce_tb_link #(
       init_owed = 1'b1;
       ack_owed = 1'b0;
       ack_wait = 0;
-      drop_to_start = 1'b1;
       grants_owed = 0;
       our_credits = 0;
       block_credits = 0;
       start_wait = 0;
       tail_active = 1'b0;
+      tail_settle = 1'b0;
+      credit_wait = 0;
     end else if (!present) begin
       if (receive_valid && kind(receive_data) != LINK_INIT) begin
         complain($sformatf("word other than link init toward an absent neighbor: %036h", receive_data));
@@ -341,6 +350,22 @@ module sce_tb_link #(
         block_credits++;
       end
 
+      // CUT FACE CREDITS
+      // The block drops the rest of a face cut by its reset and returns one credit for each word. Once that
+      // rest is sent, the next face waits until all 4 credits are back, so a missing credit shows at once.
+      // 200 cycles is far beyond any credit return.
+      if ((tail_active && our_credits == 0) || (tail_settle && our_credits < DEPTH)) begin
+        credit_wait++;
+        if (credit_wait == 200) begin
+          complain($sformatf("%0d of 4 credits back 200 cycles after the block's link came up again, with %0d words of a face cut by its reset sent, each of which it must drop and credit",
+                             our_credits, tail_words));
+          tail_settle = 1'b0;
+        end
+      end else begin
+        credit_wait = 0;
+        tail_settle = 1'b0;
+      end
+
       // SEND
       if (init_owed) begin
         send_valid <= 1'b1;
@@ -354,7 +379,16 @@ module sce_tb_link #(
         send_data <= 144'(LINK_ACK) << 137;
         ack_owed = 1'b0;
         grants_owed = DEPTH;
-      end else if (send_index < send_count && our_credits > 0) begin
+      end else if (reserved_pct != 0 && link_up && percent() < reserved_pct) begin
+        // Reserved types 5, 6 and 7 in turn, with the next face word's payload. They spend no credit, and the
+        // block must drop them without a credit or an acknowledge.
+        logic [2:0] reserved_type;
+        reserved_type = 3'(5 + reserved_count % 3);
+        send_valid <= 1'b1;
+        send_data <= {4'b0, reserved_type, send_index < send_count ? send_words[send_index][136:0] : 137'(random_state)};
+        reserved_sent[reserved_type] <= 1'b1;
+        reserved_count++;
+      end else if (send_index < send_count && our_credits > 0 && !tail_settle) begin
         logic go;
         go = percent() >= send_gap_pct;
         if (kind(send_words[send_index]) == FACE_START) begin
@@ -379,6 +413,7 @@ module sce_tb_link #(
           start_wait = 0;
           if (tail_active && send_index > tail_end) begin
             tail_active = 1'b0;
+            tail_settle = 1'b1;
             send_index = resume_index;
           end
         end
@@ -391,7 +426,8 @@ module sce_tb_link #(
     all_sent <= !present || send_index >= send_count;
     all_received <= !present || (wire_index >= expect_count && fifo.size() == 0);
     credits_held <= our_credits;
-    quiet <= present && rst_n && link_up && !face_open && !tail_active && our_credits == DEPTH && !init_owed && !ack_owed;
+    quiet <= present && rst_n && link_up && !face_open && !tail_active && !tail_settle && our_credits == DEPTH && !init_owed &&
+             !ack_owed;
   end
 
 endmodule
