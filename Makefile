@@ -64,11 +64,14 @@ $(STAMPS)/place_report.stamp: $(BUILD)/3_place.odb FORCE | $(STAMPS)
 $(BUILD)/reports/place_summary.txt: $(STAMPS)/place_report.stamp | $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/3_report.log
 
-# LATER STAGES
+# CLOCK TREE, ROUTING AND FINAL
+# From the tree onwards every stage times the slow and fast corners.
+LATE_STAGE_TCL := flow/timing.tcl flow/platform.tcl flow/corners.tcl flow/figures.tcl
+
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts.stamp: $(BUILD)/3_place.odb FORCE | $(STAMPS)
-	$(STAMP) $@ $(BUILD)/3_place.odb $(SDC) flow/cts.tcl flow/timing.tcl flow/platform.tcl
+	$(STAMP) $@ $(BUILD)/3_place.odb $(SDC) flow/cts.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp | $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
@@ -76,18 +79,24 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp | $(LOGS)
 route: $(BUILD)/5_route.odb
 
 $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
-	$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC) flow/route.tcl flow/timing.tcl flow/platform.tcl
+	$(STAMP) $@ $(BUILD)/4_cts.odb $(SDC) flow/route.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-final: $(BUILD)/6_final.odb
+final: $(BUILD)/6_final.gds
 
 $(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
-	$(STAMP) $@ $(BUILD)/5_route.odb flow/final.tcl flow/platform.tcl
+	$(STAMP) $@ $(BUILD)/5_route.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.stamp | $(LOGS)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(STAMPS)/gds.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/6_final.def scripts/stream_gds.py
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.stamp | $(LOGS)
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 signoff: final
 	signoff run signoff/sce.toml
@@ -126,7 +135,8 @@ bench:
 	python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
 	  while read -r run; do \
 	    $(SIM)/bench/bench $$run +period_ns=0.941 > $(SIM)/run.log 2>&1; \
-	    tail -1 $(SIM)/run.log | grep -qx "BENCH PASS" || { echo "FAIL $$run"; tail -5 $(SIM)/run.log; exit 1; }; \
+	    grep -qx "BENCH PASS" $(SIM)/run.log && ! grep -q "BENCH FAIL" $(SIM)/run.log || \
+	      { echo "FAIL $$run"; tail -5 $(SIM)/run.log; exit 1; }; \
 	    echo "PASS $$run"; \
 	  done
 
@@ -135,7 +145,7 @@ pair:
 	$(VERILATOR) --top-module sce_pair_tb --Mdir $(SIM)/pair -o pair tb/models/kit_cells.sv $(RTL_FILES) \
 	  tb/sce_tb_ahb.sv tb/sce_tb_link.sv tb/sce_pair_tb.sv > $(SIM)/pair.log 2>&1 || { tail -20 $(SIM)/pair.log; exit 1; }
 	$(SIM)/pair/pair +period_ns=0.941 | tee $(SIM)/pair_run.log | tail -3
-	tail -1 $(SIM)/pair_run.log | grep -qx "BENCH PASS"
+	grep -qx "BENCH PASS" $(SIM)/pair_run.log && ! grep -q "BENCH FAIL" $(SIM)/pair_run.log
 
 model:
 	$(MAKE) -C formal model
