@@ -28,7 +28,7 @@ module sce_array #(
   output logic                  sum_first,
   output logic                  sum_send,
   output logic [7:0]            sum_address,
-  output logic [COLUMNS*19-1:0] sum_columns
+  output logic [COLUMNS*36-1:0] partial_sums    // two 18-bit sums of four rows a column
 );
 
   localparam int TILE_BITS    = 64 * COLUMNS;
@@ -191,10 +191,11 @@ module sce_array #(
   end
 
   // S5 COLUMN SUMS
+  // Two adder levels are taken here and the third is folded into the half-sum add of the psum path,
+  // because all three did not fit in one cycle after placement.
   logic               column_clk;
   logic signed [16:0] level_1 [4*COLUMNS];
   logic signed [17:0] level_2 [2*COLUMNS];
-  logic signed [18:0] level_3 [COLUMNS];
 
   sce_clock_gate u_column_gate (
     .clk         (clk),
@@ -210,14 +211,11 @@ module sce_array #(
     for (int i = 0; i < 2 * COLUMNS; i++) begin
       level_2[i] = 18'(level_1[2*i]) + 18'(level_1[2*i+1]);
     end
-    for (int i = 0; i < COLUMNS; i++) begin
-      level_3[i] = 19'(level_2[2*i]) + 19'(level_2[2*i+1]);
-    end
   end
 
   always_ff @(posedge column_clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      sum_columns[19*c+:19] <= level_3[c];
+    for (int i = 0; i < 2 * COLUMNS; i++) begin
+      partial_sums[18*i+:18] <= level_2[i];
     end
   end
 

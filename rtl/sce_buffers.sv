@@ -209,7 +209,12 @@ module sce_buffers (
         if (halo_here) begin
           halo_used_q[b] <= halo_used_q[b] + 9'd1;
         end
-        stored_q[b] <= stored_q[b] + {8'd0, store_here} + {8'd0, halo_here};
+
+        // The loader is locked out of the buffer while the halo store checks
+        // its budget, so a stream voxel and a halo voxel never count in one cycle.
+        if (store_here || halo_here) begin
+          stored_q[b] <= stored_q[b] + 9'd1;
+        end
       end
     end
 
@@ -293,41 +298,48 @@ module sce_buffers (
 
   // MACRO PORTS
   // The core owns a buffer from take to release, the halo store its buffer
-  // during a read-modify-write, and the loader the rest of the load.
+  // during a read-modify-write, and the loader the rest of the load, so the
+  // front's accesses and the core's reads never meet on one macro. The muxes
+  // therefore select on the front's requests, which leave registers, and the
+  // core's late read enables reach only the chip enables.
   logic [1:0] core_bm;
   logic [1:0] core_ft;
   logic [1:0] halo_bm;
   logic [1:0] halo_ft;
   logic [1:0] load_bm;
   logic [1:0] load_ft;
+  logic [1:0] front_bm;
+  logic [1:0] front_ft;
 
   for (genvar b = 0; b < 2; b++) begin : g_port
-    assign core_bm[b] = km_bm_re & (bm_core_sel == 1'(b));
-    assign core_ft[b] = ar_ft_re & (ft_core_sel == 1'(b));
-    assign halo_bm[b] = hs_bm_ce & (halo_buf == 1'(b));
-    assign halo_ft[b] = hs_ft_we & (halo_buf == 1'(b));
-    assign load_bm[b] = ld_bm_we & (load_buf == 1'(b));
-    assign load_ft[b] = ld_ft_we & (load_buf == 1'(b));
+    assign core_bm[b]  = km_bm_re & (bm_core_sel == 1'(b));
+    assign core_ft[b]  = ar_ft_re & (ft_core_sel == 1'(b));
+    assign halo_bm[b]  = hs_bm_ce & (halo_buf == 1'(b));
+    assign halo_ft[b]  = hs_ft_we & (halo_buf == 1'(b));
+    assign load_bm[b]  = ld_bm_we & (load_buf == 1'(b));
+    assign load_ft[b]  = ld_ft_we & (load_buf == 1'(b));
+    assign front_bm[b] = halo_bm[b] | load_bm[b];
+    assign front_ft[b] = halo_ft[b] | load_ft[b];
   end
 
-  assign bm0_ce    = core_bm[0] | halo_bm[0] | load_bm[0];
-  assign bm0_we    = ~core_bm[0] & (halo_bm[0] ? hs_bm_we : load_bm[0]);
-  assign bm0_addr  = core_bm[0] ? km_bm_addr : (halo_bm[0] ? hs_bm_addr : ld_bm_addr);
+  assign bm0_ce    = core_bm[0] | front_bm[0];
+  assign bm0_we    = halo_bm[0] ? hs_bm_we : load_bm[0];
+  assign bm0_addr  = front_bm[0] ? (halo_bm[0] ? hs_bm_addr : ld_bm_addr) : km_bm_addr;
   assign bm0_wdata = halo_bm[0] ? hs_bm_wdata : ld_bm_wdata;
 
-  assign bm1_ce    = core_bm[1] | halo_bm[1] | load_bm[1];
-  assign bm1_we    = ~core_bm[1] & (halo_bm[1] ? hs_bm_we : load_bm[1]);
-  assign bm1_addr  = core_bm[1] ? km_bm_addr : (halo_bm[1] ? hs_bm_addr : ld_bm_addr);
+  assign bm1_ce    = core_bm[1] | front_bm[1];
+  assign bm1_we    = halo_bm[1] ? hs_bm_we : load_bm[1];
+  assign bm1_addr  = front_bm[1] ? (halo_bm[1] ? hs_bm_addr : ld_bm_addr) : km_bm_addr;
   assign bm1_wdata = halo_bm[1] ? hs_bm_wdata : ld_bm_wdata;
 
-  assign ft0_ce    = core_ft[0] | halo_ft[0] | load_ft[0];
-  assign ft0_we    = ~core_ft[0] & (halo_ft[0] | load_ft[0]);
-  assign ft0_addr  = core_ft[0] ? ar_ft_addr : (halo_ft[0] ? hs_ft_addr : ld_ft_addr);
+  assign ft0_ce    = core_ft[0] | front_ft[0];
+  assign ft0_we    = front_ft[0];
+  assign ft0_addr  = front_ft[0] ? (halo_ft[0] ? hs_ft_addr : ld_ft_addr) : ar_ft_addr;
   assign ft0_wdata = halo_ft[0] ? hs_ft_wdata : ld_ft_wdata;
 
-  assign ft1_ce    = core_ft[1] | halo_ft[1] | load_ft[1];
-  assign ft1_we    = ~core_ft[1] & (halo_ft[1] | load_ft[1]);
-  assign ft1_addr  = core_ft[1] ? ar_ft_addr : (halo_ft[1] ? hs_ft_addr : ld_ft_addr);
+  assign ft1_ce    = core_ft[1] | front_ft[1];
+  assign ft1_we    = front_ft[1];
+  assign ft1_addr  = front_ft[1] ? (halo_ft[1] ? hs_ft_addr : ld_ft_addr) : ar_ft_addr;
   assign ft1_wdata = halo_ft[1] ? hs_ft_wdata : ld_ft_wdata;
 
 endmodule

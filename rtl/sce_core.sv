@@ -116,7 +116,7 @@ module sce_core #(
   logic                  sum_first;
   logic                  sum_send;
   logic [7:0]            sum_address;
-  logic [COLUMNS*19-1:0] sum_columns;
+  logic [COLUMNS*36-1:0] partial_sums;
 
   sce_array #(
     .COLUMNS (COLUMNS)
@@ -147,7 +147,7 @@ module sce_core #(
     .sum_first     (sum_first),
     .sum_send      (sum_send),
     .sum_address   (sum_address),
-    .sum_columns   (sum_columns)
+    .partial_sums  (partial_sums)
   );
 
   // PSUM
@@ -167,7 +167,7 @@ module sce_core #(
     .sum_first      (sum_first),
     .sum_send       (sum_send),
     .sum_address    (sum_address),
-    .sum_columns    (sum_columns),
+    .partial_sums   (partial_sums),
     .trailer_push   (trailer_push),
     .trailer_number (trailer_number),
     .trailer_count  (trailer_count),

@@ -235,6 +235,7 @@ module sce_front (
     .stream_done   (stream_done),
     .room          (room),
     .number        (number),
+    .number_load   (load_start),
     .halo_addr     (halo_addr),
     .line_active   (line_active),
     .line_buf      (load_buf),

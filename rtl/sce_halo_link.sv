@@ -25,7 +25,7 @@ module sce_halo_link (
   localparam logic [2:0] TYPE_END   = 3'd2;
   localparam logic [2:0] TYPE_INIT  = 3'd3;
   localparam logic [2:0] TYPE_ACK   = 3'd4;
-  localparam int         RX_DEPTH   = 4;
+  localparam int         RX_DEPTH   = 4;      // receive FIFO and head register
 
   logic [143:0] rx_data_q;
   logic         rx_valid_q;
@@ -64,6 +64,11 @@ module sce_halo_link (
   logic         queue_full;
   logic         fifo_empty;
   logic         fifo_full;
+  logic         fifo_pop;
+  logic [143:0] fifo_head;
+  logic         head_valid_q;
+  logic [143:0] head_word_q;
+  logic         head_clk;
 
   // PIN REGISTERS
   // The input flops have no reset, so that only buffers sit between pin and
@@ -123,7 +128,7 @@ module sce_halo_link (
   // pin flops are still closed then, so the acknowledge goes out at once and
   // never waits behind the init.
   assign grant      = rx_init | (rx_ack & ~granted_q);
-  assign popped     = pop & ~fifo_empty;
+  assign popped     = pop & head_valid_q;
   assign credit_out = (pending_q != 3'd0) & ~rx_init;
 
   always_ff @(posedge clk) begin
@@ -174,7 +179,10 @@ module sce_halo_link (
   end
 
   // SEND QUEUE
-  assign push_ready = ~queue_full & ~rst;
+  // push_ready and pop_valid face the front, which is reset in the same
+  // cycles, so they are not gated with rst. Gating them put the reset tree's
+  // delay in front of the loader's and halo store's decisions.
+  assign push_ready = ~queue_full;
 
   sce_halo_link_queue #(
     .DEPTH (2)
@@ -192,12 +200,11 @@ module sce_halo_link (
   );
 
   // RECEIVE FIFO
-  // A kept word that finds the FIFO full breaks the credit rule of the
-  // neighbor. It is lost, and the testbench asserts that it never happens.
-  assign pop_valid = ~fifo_empty & ~rst;
-
+  // The FIFO and the head register hold the four words of the credit loop
+  // between them. A kept word that finds the FIFO full breaks the credit rule
+  // of the neighbor. It is lost, and the testbench asserts that it never happens.
   sce_halo_link_queue #(
-    .DEPTH (RX_DEPTH)
+    .DEPTH (RX_DEPTH - 1)
   ) u_rx_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -205,10 +212,38 @@ module sce_halo_link (
     .flush     (rx_init),
     .push      (rx_store),
     .push_word (rx_data_q),
-    .pop       (popped),
-    .head      (pop_word),
+    .pop       (fifo_pop),
+    .head      (fifo_head),
     .empty     (fifo_empty),
     .full      (fifo_full)
   );
+
+  // RECEIVE HEAD
+  // The front decides on a word held in a register, away from the FIFO's read
+  // mux. The word still counts as received until the front pops it, and only
+  // then is its credit owed.
+  assign fifo_pop = ~fifo_empty & (~head_valid_q | pop);
+
+  always_ff @(posedge clk) begin
+    if (rst || rx_init) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= fifo_pop | (head_valid_q & ~pop);
+    end
+  end
+
+  sce_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (fifo_pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word_q <= fifo_head;
+  end
+
+  assign pop_valid = head_valid_q;
+  assign pop_word  = head_word_q;
 
 endmodule

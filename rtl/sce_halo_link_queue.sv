@@ -1,6 +1,6 @@
 // Link word queue with a gated clock for each entry and a flush.
 module sce_halo_link_queue #(
-  parameter int DEPTH = 4   // power of two
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -56,10 +56,10 @@ module sce_halo_link_queue #(
       count     <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= (write_ptr == PTR'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= (read_ptr == PTR'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
       count <= count + COUNT'(push) - COUNT'(pop);
     end

@@ -17,6 +17,7 @@ module sce_halo_store (
   input  logic [1:0]        stream_done,
   input  logic [1:0]        room,
   input  logic [1:0][15:0]  number,
+  input  logic              number_load,      // a block header writes a buffer's number
   input  logic [1:0][7:0]   halo_addr,
   input  logic              line_active,
   input  logic              line_buf,
@@ -77,9 +78,9 @@ module sce_halo_store (
   logic [7:0]  word_row [2];
   logic [1:0]  word_in_range;
   logic [1:0]  word_written;
+  logic [1:0]  written_q;
   logic [1:0]  target_valid;
   logic [1:0]  target_buf;
-  logic [15:0] difference [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_decode
     logic [4:0] word_y;
@@ -94,7 +95,7 @@ module sce_halo_store (
 
     // A halo voxel waits until the loader has written its row's line. The
     // loader's position is compared as (z, y), which keeps the row adder off
-    // the path to the pop.
+    // this check.
     assign word_written[s] = stream_done[side_buf[s]] |
                              (line_active & (line_buf == side_buf[s]) &
                               ((line_z > word_z) | ((line_z == word_z) & (line_y > word_y))));
@@ -103,7 +104,50 @@ module sce_halo_store (
     assign waits           = (s == 0) ? wait_west : wait_east;
     assign target_valid[s] = |waits;
     assign target_buf[s]   = waits[oldest_buf] ? oldest_buf : ~oldest_buf;
-    assign difference[s]   = rx_word[s][15:0] - number[target_buf[s]];
+  end
+
+  // FACE START COMPARISON
+  // The head word's block number is compared with the awaited block's number
+  // one cycle ahead, so the face decision and the pop start from registers.
+  // The result counts only when the same word was at the head in the cycle
+  // before and the awaited block stayed the same: a block header writes a
+  // number and sets wait bits, and a close clears one. A release changes
+  // nothing here, because a released block waits for no face. A face start
+  // therefore waits one cycle, or two after a newer face start closes a face.
+  logic [1:0] start_equal_q;
+  logic [1:0] start_older_q;
+  logic [1:0] compared_q;
+
+  for (genvar s = 0; s < 2; s++) begin : g_compare
+    logic [15:0] difference;
+
+    assign difference = rx_word[s][15:0] - number[target_buf[s]];
+
+    always_ff @(posedge clk) begin
+      start_equal_q[s] <= (difference == 16'd0);
+      start_older_q[s] <= difference[15];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compared_q <= '0;
+    end else begin
+      compared_q <= rx_valid & ~rx_pop & ~link_init & ~close & ~{2{number_load}};
+    end
+  end
+
+  // LINE CHECK
+  // The line check is registered the same way, which costs a data word one
+  // cycle at the head. A stale result cannot be wrong: while a face is stored,
+  // its block's buffer is not released, so the loader's line position there
+  // only moves forward.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_q <= '0;
+    end else begin
+      written_q <= word_written & rx_valid & ~rx_pop & ~link_init;
+    end
   end
 
   // ENGINE GRANT
@@ -121,7 +165,7 @@ module sce_halo_store (
 
   for (genvar s = 0; s < 2; s++) begin : g_request
     assign request[s] = rx_valid[s] & ~link_init[s] & (side_state[s] == STORE) &
-                        (word_type[s] == LINK_DATA) & word_in_range[s] & word_written[s];
+                        (word_type[s] == LINK_DATA) & word_in_range[s] & written_q[s];
   end
 
   assign grant[0]   = engine_free & request[0] & (~request[1] | last_side);
@@ -151,12 +195,12 @@ module sce_halo_store (
           IDLE: begin
             if (word_type[s] != LINK_FACE_START) begin
               rx_pop[s] = 1'b1;
-            end else if (target_valid[s]) begin
-              if (difference[s] == 16'd0) begin
+            end else if (target_valid[s] && compared_q[s]) begin
+              if (start_equal_q[s]) begin
                 rx_pop[s]    = 1'b1;
                 side_open[s] = 1'b1;
                 side_next[s] = STORE;
-              end else if (difference[s][15]) begin
+              end else if (start_older_q[s]) begin
                 rx_pop[s]    = 1'b1;
                 side_next[s] = DROP;
               end else begin
@@ -220,12 +264,11 @@ module sce_halo_store (
   end
 
   // READ-MODIFY-WRITE ENGINE
-  logic [7:0]   rmw_row;
-  logic [7:0]   rmw_addr;
-  logic [127:0] rmw_feature;
-  logic [63:0]  rmw_line;
-  logic [63:0]  merged_line;
-  logic         feature_clk;
+  logic [7:0]        rmw_row;
+  logic [7:0]        rmw_addr;
+  logic [1:0][127:0] rmw_feature;     // per side
+  logic [63:0]       rmw_line;
+  logic [63:0]       merged_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,15 +312,25 @@ module sce_halo_store (
     end
   end
 
-  sce_clock_gate u_feature_gate (
-    .clk         (clk),
-    .enable      (start | rst),
-    .test_enable (scan_en),
-    .gated_clk   (feature_clk)
-  );
+  // Each side captures its own feature word, so the grant only gates a clock
+  // and never selects among 128 bits late in the cycle. The macro write
+  // selects the side from rmw_side, a register.
+  for (genvar s = 0; s < 2; s++) begin : g_feature
+    logic         feature_clk;
+    logic [127:0] feature;
 
-  always_ff @(posedge feature_clk) begin
-    rmw_feature <= start_side ? rx_word[1][127:0] : rx_word[0][127:0];
+    sce_clock_gate u_feature_gate (
+      .clk         (clk),
+      .enable      (grant[s] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (feature_clk)
+    );
+
+    always_ff @(posedge feature_clk) begin
+      feature <= rx_word[s][127:0];
+    end
+
+    assign rmw_feature[s] = feature;
   end
 
   always_ff @(posedge clk) begin
@@ -308,7 +361,7 @@ module sce_halo_store (
 
   assign hs_ft_we    = (step == RMW_READ);
   assign hs_ft_addr  = rmw_addr;
-  assign hs_ft_wdata = rmw_feature;
+  assign hs_ft_wdata = rmw_feature[rmw_side];
   assign hs_bm_ce    = (step == RMW_READ) | (step == RMW_WRITE);
   assign hs_bm_we    = (step == RMW_WRITE);
   assign hs_bm_addr  = rmw_row;

@@ -81,10 +81,11 @@ module sce_input (
   logic [2:0]       count;
   logic [3:0]       committed;
   logic [WIDTH-1:0] entry_word [DEPTH];
+  logic             head_valid_q;
   logic [WIDTH-1:0] head_entry;
 
   assign push = edge_valid & ready_seen;
-  assign pop  = head_pop & head_valid;
+  assign pop  = (count != 3'd0) & (~head_valid_q | head_pop);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
@@ -134,9 +135,33 @@ module sce_input (
     end
   end
 
-  // HEAD
-  assign head_entry    = entry_word[read_ptr];
-  assign head_valid    = (count != 3'd0);
+  // HEAD REGISTER
+  // The loader decides on a word held in a register, and the wide read mux of
+  // the skid buffer feeds only this register. The mux select has a fanout of
+  // several hundred, and the word goes on to registers by the feature and
+  // weight macros, so the two did not fit in one cycle after placement.
+  logic head_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= pop | (head_valid_q & ~head_pop);
+    end
+  end
+
+  sce_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= entry_word[read_ptr];
+  end
+
+  assign head_valid    = head_valid_q;
   assign head_data     = head_entry[141:0];
   assign head_kind     = head_entry[144:142];
   assign head_header   = head_entry[145];

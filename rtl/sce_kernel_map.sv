@@ -34,7 +34,7 @@ module sce_kernel_map #(
   localparam int GROUP_WORDS = 6 * COLUMNS / 4;
   localparam int JOB_DEPTH   = 4;
   localparam int PAIR_DEPTH  = 16;
-  localparam int JOB_WIDTH   = 109;
+  localparam int JOB_WIDTH   = 120;
 
   localparam logic [1:0] LOAD    = 2'd0;
   localparam logic [1:0] PAIR    = 2'd1;
@@ -61,29 +61,41 @@ module sce_kernel_map #(
     return prefix;
   endfunction
 
-  // Popcounts as adder trees, so that synthesis does not build a chain of increments.
-  function automatic logic [5:0] ones32(input logic [31:0] bits);
-    logic [1:0] sum_2  [16];
-    logic [2:0] sum_4  [8];
-    logic [3:0] sum_8  [4];
-    logic [4:0] sum_16 [2];
-    for (int i = 0; i < 16; i++) begin
-      sum_2[i] = 2'(bits[2*i]) + 2'(bits[2*i+1]);
+  // Base plus the count of set bits, reduced by 3:2 adders to two words and added once at the end.
+  // Folding the base into the tree keeps the index add off the end of the count.
+  function automatic logic [7:0] base_plus_ones(input logic [7:0] base, input logic [31:0] bits);
+    logic [7:0] operand [33];
+    logic [7:0] sum;
+    logic [7:0] carry;
+    int         count;
+    int         next;
+    for (int i = 0; i < 32; i++) begin
+      operand[i] = 8'(bits[i]);
     end
-    for (int i = 0; i < 8; i++) begin
-      sum_4[i] = 3'(sum_2[2*i]) + 3'(sum_2[2*i+1]);
+    operand[32] = base;
+    count = 33;
+
+    while (count > 2) begin
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        sum   = operand[i] ^ operand[i+1] ^ operand[i+2];
+        carry = (operand[i] & operand[i+1]) | (operand[i] & operand[i+2]) | (operand[i+1] & operand[i+2]);
+        operand[next]   = sum;
+        operand[next+1] = carry << 1;
+        next += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        operand[next] = operand[i];
+        next++;
+      end
+      count = next;
     end
-    for (int i = 0; i < 4; i++) begin
-      sum_8[i] = 4'(sum_4[2*i]) + 4'(sum_4[2*i+1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      sum_16[i] = 5'(sum_8[2*i]) + 5'(sum_8[2*i+1]);
-    end
-    return 6'(sum_16[0]) + 6'(sum_16[1]);
+
+    return operand[0] + operand[1];
   endfunction
 
-  function automatic logic [6:0] ones96(input logic [95:0] bits);
-    return 7'(ones32(bits[31:0])) + 7'(ones32(bits[63:32])) + 7'(ones32(bits[95:64]));
+  function automatic logic [5:0] ones32(input logic [31:0] bits);
+    return 6'(base_plus_ones(8'd0, bits));
   endfunction
 
   // Masks in the order they are taken, dx = 0 in bits 31:0, dx = -1 in 63:32 and dx = +1 in 95:64.
@@ -172,10 +184,13 @@ module sce_kernel_map #(
   logic        walk_init;          // the walk of a new block starts at its first layer
   logic [2:0]  layer;
   logic [15:0] layer_rows;         // rows of that layer not yet picked
+  logic [7:0]  later_layers;       // occupied layers after that layer in this walk
+  logic [15:0] first_rows;         // rows of the first layer, for the wrap
   logic [15:0] rows_below;
   logic [15:0] rest;
-  logic [7:0]  layers_above;
+  logic [7:0]  next_onehot;
   logic [2:0]  next_layer;
+  logic [15:0] next_rows;
   logic [7:0]  blk_layers;
   logic        picking;
   logic        pick_valid;
@@ -200,16 +215,17 @@ module sce_kernel_map #(
 
   assign rows_below   = 16'(any_below({112'd0, layer_rows}));
   assign rest         = layer_rows & rows_below;
-  assign layers_above = layers & ~((8'd2 << layer) - 8'd1);
+  assign next_onehot  = later_layers & ~(later_layers - 8'd1);
   assign picking      = (state == LOADS || state == ROWS || state == DRAINS) && !walk_init && !pick_valid;
   assign pick_used    = issue && (state == ROWS || state == DRAINS);
 
+  // The next layer selects its rows by a one-hot mux, so no encoded layer number sits in front of it.
   always_comb begin
-    next_layer = first_layer;
-    for (int z = 7; z >= 0; z--) begin
-      if (layers_above[z]) begin
-        next_layer = 3'(z);
-      end
+    next_layer = '0;
+    next_rows  = '0;
+    for (int z = 0; z < 8; z++) begin
+      next_layer = next_layer | (3'(z) & {3{next_onehot[z]}});
+      next_rows  = next_rows | (rows[16*z+:16] & {16{next_onehot[z]}});
     end
   end
 
@@ -225,7 +241,7 @@ module sce_kernel_map #(
       walk_init <= 1'b0;
     end else if (picking) begin
       pick_valid <= 1'b1;
-      pick_last  <= ~|rest && ~|layers_above;
+      pick_last  <= ~|rest && ~|later_layers;
     end else if (pick_used) begin
       pick_valid <= 1'b0;
     end
@@ -245,8 +261,10 @@ module sce_kernel_map #(
 
   always_ff @(posedge clk) begin
     if (walk_init) begin
-      layer      <= first_layer;
-      layer_rows <= rows[16*first_layer+:16];
+      layer        <= first_layer;
+      layer_rows   <= rows[16*first_layer+:16];
+      first_rows   <= rows[16*first_layer+:16];
+      later_layers <= layers & (layers - 8'd1);
     end else if (picking) begin
       pick_layer <= layer;
       pick_row   <= '0;
@@ -257,9 +275,14 @@ module sce_kernel_map #(
       end
       if (|rest) begin
         layer_rows <= rest;
+      end else if (|later_layers) begin
+        layer        <= next_layer;
+        layer_rows   <= next_rows;
+        later_layers <= later_layers & ~next_onehot;
       end else begin
-        layer      <= next_layer;
-        layer_rows <= rows[16*next_layer+:16];
+        layer        <= first_layer;
+        layer_rows   <= first_rows;
+        later_layers <= layers & (layers - 8'd1);
       end
     end
   end
@@ -408,27 +431,20 @@ module sce_kernel_map #(
   end
 
   // JOB FORMATION
-  // The pair mask is counted without the job kind, which selects only among finished counts.
+  // Each 32-bit segment of the mask is counted on its own, and the select stage adds the three counts
+  // when it loads the job. A 96-bit count here did not fit in the cycle with the job FIFO write.
   logic [1:0]           form_kind;
-  logic [95:0]          pair_mask;
-  logic [6:0]           form_count;
+  logic [95:0]          form_mask;
+  logic [17:0]          form_counts;
   logic                 job_push;
   logic [JOB_WIDTH-1:0] job_word;
 
-  assign form_kind = meta_kind[3];
-  assign pair_mask = job_mask(PAIR, out_line[31:0], in_line[31:0], in_line[41], in_line[50]);
+  assign form_kind   = meta_kind[3];
+  assign form_mask   = job_mask(form_kind, out_line[31:0], in_line[31:0], in_line[41], in_line[50]);
+  assign form_counts = {ones32(form_mask[95:64]), ones32(form_mask[63:32]), ones32(form_mask[31:0])};
 
-  always_comb begin
-    case (form_kind)
-      PAIR:    form_count = ones96(pair_mask);
-      DRAIN:   form_count = 7'(ones32(out_line[31:0]));
-      LOAD:    form_count = 7'd6;
-      default: form_count = 7'd1;
-    endcase
-  end
-
-  assign job_push = meta_valid[3] && (form_kind != PAIR || |pair_mask);
-  assign job_word = {form_kind, meta_center[3], meta_later[3], form_count,
+  assign job_push = meta_valid[3] && |form_mask;
+  assign job_word = {form_kind, meta_center[3], meta_later[3], form_counts,
                      out_line[31:0], out_line[39:32],
                      in_line[31:0], (form_kind == LOAD) ? meta_base[3] : in_line[39:32],
                      in_line[41], in_line[49:42], in_line[50], in_line[58:51]};
@@ -457,7 +473,7 @@ module sce_kernel_map #(
   logic [1:0]  head_kind;
   logic        head_center;
   logic        head_later;
-  logic [6:0]  head_count;
+  logic [17:0] head_counts;        // bits in the dx = +1, -1 and 0 segments
   logic [31:0] head_out_occupancy;
   logic [7:0]  head_out_base;
   logic [31:0] head_in_occupancy;
@@ -467,7 +483,7 @@ module sce_kernel_map #(
   logic        head_east;
   logic [7:0]  head_east_address;
 
-  assign {head_kind, head_center, head_later, head_count,
+  assign {head_kind, head_center, head_later, head_counts,
           head_out_occupancy, head_out_base,
           head_in_occupancy, head_in_base,
           head_west, head_west_address, head_east, head_east_address} = job_head;
@@ -503,7 +519,7 @@ module sce_kernel_map #(
   logic [1:0]  select_offset;
   logic [2:0]  load_slot;
 
-  assign advance  = cur_valid && (5'(pair_count) + 5'(sel_valid) < 5'(PAIR_DEPTH));
+  assign advance  = cur_valid && (5'(pair_count) + 5'(sel_valid) + 5'(tok_push) < 5'(PAIR_DEPTH));
   assign cur_free = !cur_valid || (advance && cur_count == 7'd1);
   assign cur_load = cur_free && !job_empty;
   assign job_pop  = cur_load;
@@ -514,7 +530,7 @@ module sce_kernel_map #(
       cur_count <= '0;
     end else if (cur_load) begin
       cur_valid <= 1'b1;
-      cur_count <= head_count;
+      cur_count <= 7'(head_counts[5:0]) + 7'(head_counts[11:6]) + 7'(head_counts[17:12]);
     end else if (cur_free) begin
       cur_valid <= 1'b0;
     end else if (advance) begin
@@ -617,7 +633,10 @@ module sce_kernel_map #(
   end
 
   // TOKEN
+  // Popcounts and index adds take their own cycle, and the pair FIFO is written straight from these
+  // registers, because the write fans out to all 16 entries.
   logic [7:0] load_address;
+  logic [7:0] feature_address;
 
   if (COLUMNS == 4) begin : g_load_four
     assign load_address = sel_in_base + 8'(sel_slot);
@@ -625,22 +644,32 @@ module sce_kernel_map #(
     assign load_address = sel_in_base + 8'(sel_slot[2:1]);
   end
 
-  assign tok_push   = sel_valid;
-  assign tok_kind   = sel_kind;
-  assign tok_psum   = sel_out_base + 8'(ones32(sel_out_masked));
-  assign tok_offset = (sel_kind == LOAD) ? sel_slot[2:1] : sel_offset;
-  assign tok_half   = sel_slot[0];
-  assign tok_first  = sel_first;
-  assign tok_send   = sel_send;
-
   always_comb begin
     if (sel_kind == LOAD) begin
-      tok_feature = load_address;
+      feature_address = load_address;
     end else if (sel_halo) begin
-      tok_feature = sel_halo_address;
+      feature_address = sel_halo_address;
     end else begin
-      tok_feature = sel_in_base + 8'(ones32(sel_in_masked));
+      feature_address = base_plus_ones(sel_in_base, sel_in_masked);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tok_push <= 1'b0;
+    end else begin
+      tok_push <= sel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tok_kind    <= sel_kind;
+    tok_feature <= feature_address;
+    tok_psum    <= base_plus_ones(sel_out_base, sel_out_masked);
+    tok_offset  <= (sel_kind == LOAD) ? sel_slot[2:1] : sel_offset;
+    tok_half    <= sel_slot[0];
+    tok_first   <= sel_first;
+    tok_send    <= sel_send;
   end
 
 endmodule

@@ -11,7 +11,7 @@ module sce_psum #(
   input  logic                  sum_first,
   input  logic                  sum_send,
   input  logic [7:0]            sum_address,
-  input  logic [COLUMNS*19-1:0] sum_columns,
+  input  logic [COLUMNS*36-1:0] partial_sums,
   input  logic                  trailer_push,
   input  logic [15:0]           trailer_number,
   input  logic [8:0]            trailer_count,
@@ -44,7 +44,7 @@ module sce_psum #(
   logic                  east_send;
   logic [7:0]            east_address;
   logic                  east_clk;
-  logic [COLUMNS*19-1:0] east_columns;
+  logic [COLUMNS*36-1:0] east_sums;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,13 +70,17 @@ module sce_psum #(
   );
 
   always_ff @(posedge east_clk) begin
-    east_columns <= sum_columns;
+    east_sums <= partial_sums;
   end
 
   // S7 BOTH HALVES
-  // Half 0 loads the sum and half 1 adds to it in the cycle that issues the psum read.
+  // Half 0 loads the sum of its two partial sums, and half 1 adds its own to it in the cycle that issues
+  // the psum read.
   logic                  half_clk;
   logic [COLUMNS*20-1:0] half_sums;
+  logic [19:0]           half_low  [COLUMNS];
+  logic [19:0]           half_high [COLUMNS];
+  logic [19:0]           half_prior [COLUMNS];
   logic                  entry_write;
   logic                  entry_first;
   logic                  entry_capture;
@@ -91,13 +95,17 @@ module sce_psum #(
     .gated_clk   (half_clk)
   );
 
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      half_low[c]   = {{2{east_sums[36*c+17]}}, east_sums[36*c+:18]};
+      half_high[c]  = {{2{east_sums[36*c+35]}}, east_sums[36*c+18+:18]};
+      half_prior[c] = east_last ? half_sums[20*c+:20] : 20'd0;
+    end
+  end
+
   always_ff @(posedge half_clk) begin
     for (int c = 0; c < COLUMNS; c++) begin
-      if (east_last) begin
-        half_sums[20*c+:20] <= half_sums[20*c+:20] + {east_columns[19*c+18], east_columns[19*c+:19]};
-      end else begin
-        half_sums[20*c+:20] <= {east_columns[19*c+18], east_columns[19*c+:19]};
-      end
+      half_sums[20*c+:20] <= half_prior[c] + half_low[c] + half_high[c];
     end
   end
 

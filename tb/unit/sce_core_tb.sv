@@ -549,6 +549,21 @@ module sce_core_tb;
     end
   end
 
+  // FIFO LIMITS
+  // The kernel map counts its tokens in flight, so neither of its FIFOs may be pushed while full.
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.km_push && dut.pair_full) begin
+        $display("BENCH FAIL cycle %0d: token pushed into a full pair FIFO", cycle);
+        errors++;
+      end
+      if (dut.u_kernel_map.job_push && dut.u_kernel_map.job_full) begin
+        $display("BENCH FAIL cycle %0d: job pushed into a full job FIFO", cycle);
+        errors++;
+      end
+    end
+  end
+
   // ARRAY RATE
   // The array must start a token whenever the pair FIFO holds one, apart from waits for an output slot.
   int fed_idle = 0;

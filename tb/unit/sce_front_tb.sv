@@ -313,6 +313,10 @@ module sce_front_tb;
     if (!rst && dut.u_input.push && dut.u_input.count == 3'd4) begin
       fail("skid buffer pushed while full");
     end
+    if (!rst && dut.u_buffers.load_store && dut.u_buffers.halo_store &&
+        dut.u_buffers.load_buf == dut.u_buffers.halo_buf) begin
+      fail("stream voxel and halo voxel counted in one cycle");
+    end
     for (int b = 0; b < 2; b++) begin
       logic users;
       users = dut.u_buffers.halo_bm[b] + dut.u_buffers.load_bm[b] + dut.u_buffers.core_bm[b] > 1 ||
@@ -816,6 +820,25 @@ module sce_front_tb;
     e.lost_east = 1'b1;
     wait_idle("face numbers");
 
+    // east skips a face while the next block already waits, so the newer face
+    // start closes block 25's face and is then matched with block 26
+    e = random_block(25, 25, 4);
+    send_block(e, 0);
+    f = random_block(26, 25, 4);
+    send_block(f, 0);
+    while (stream_q.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    random_rows(3, rows_w);
+    send_face(0, 25, rows_w, e, 1);
+    random_rows(4, rows_w);
+    send_face(0, 26, rows_w, f, 1);
+    random_rows(5, rows_e);
+    send_face(1, 26, rows_e, f, 1);
+    e.lost_east = 1'b1;
+    wait_idle("newer face, two blocks waiting");
+
     // overflow by stream (257), by halo (256 + 1), and exactly 256 in all
     e = random_block(12, 257, 8);
     send_block(e, 0);
@@ -941,7 +964,7 @@ module sce_front_tb;
              both_owned, both_requests, halo_starts[0], halo_starts[1]);
     $display("coverage: loader locked %0d, weight header held %0d, face stalls %0d, input stalls %0d",
              loader_locked, weight_held, face_stalls, input_stalls);
-    if (errors == 0 && blocks_checked == 24) begin
+    if (errors == 0 && blocks_checked == 26) begin
       $display("FRONT TB PASS: %0d blocks checked in %0d cycles", blocks_checked, cycle);
     end else begin
       $display("FRONT TB FAIL: %0d errors, %0d blocks checked", errors, blocks_checked);

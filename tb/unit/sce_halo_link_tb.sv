@@ -75,7 +75,7 @@ module sce_halo_link_tb;
   // INTERNAL STATE
   logic [2:0]   credits      [2];
   logic [2:0]   pending      [2];
-  logic [2:0]   fifo_count   [2];
+  logic [2:0]   rx_held      [2];     // words in the receive FIFO and head register
   logic         fifo_full    [2];
   logic         up           [2];
   logic         init_pending [2];
@@ -95,8 +95,8 @@ module sce_halo_link_tb;
   assign credits[1]      = u_b.credits_q;
   assign pending[0]      = u_a.pending_q;
   assign pending[1]      = u_b.pending_q;
-  assign fifo_count[0]   = u_a.u_rx_fifo.count;
-  assign fifo_count[1]   = u_b.u_rx_fifo.count;
+  assign rx_held[0]      = 3'(u_a.u_rx_fifo.count) + 3'(u_a.head_valid_q);
+  assign rx_held[1]      = 3'(u_b.u_rx_fifo.count) + 3'(u_b.head_valid_q);
   assign fifo_full[0]    = u_a.fifo_full;
   assign fifo_full[1]    = u_b.fifo_full;
   assign up[0]           = u_a.up_q;
@@ -335,7 +335,7 @@ module sce_halo_link_tb;
         fail($sformatf("side %0d drives tx_valid or rx_credit in reset", s));
       end
       if (rst[s] && rst_held[s]
-          && (fifo_count[s] != 0 || pending[s] != 0 || credits[s] != 0 || up[s])) begin
+          && (rx_held[s] != 0 || pending[s] != 0 || credits[s] != 0 || up[s])) begin
         fail($sformatf("side %0d holds link state in reset", s));
       end
       if (!rst[s] && rst_held[s] && !push_ready[s]) begin
@@ -344,9 +344,9 @@ module sce_halo_link_tb;
 
       // counters in range
       if (credits[s] > 3'(DEPTH) || pending[s] > 3'(DEPTH)
-          || int'(fifo_count[s]) + int'(pending[s]) > DEPTH) begin
+          || int'(rx_held[s]) + int'(pending[s]) > DEPTH) begin
         fail($sformatf("side %0d credits %0d pending %0d stored %0d out of range", s, credits[s],
-                       pending[s], fifo_count[s]));
+                       pending[s], rx_held[s]));
       end
       if (rx_keep[s] && fifo_full[s]) begin
         fail($sformatf("side %0d received a word with its FIFO full", s));
@@ -383,7 +383,7 @@ module sce_halo_link_tb;
       end
 
       // coverage of the link reset cases
-      if (rx_init[s] && fifo_count[s] != 0) begin
+      if (rx_init[s] && rx_held[s] != 0) begin
         flushes++;
       end
       if (rx_init[s] && face_open[s]) begin
@@ -405,7 +405,7 @@ module sce_halo_link_tb;
         sum = int'(credits[s])
               + int'(face_word_valid(tx_valid_q[s], tx_data_q[s]))
               + int'(face_word_valid(rx_valid_q[receiver], rx_data_q[receiver]))
-              + int'(fifo_count[receiver]) + int'(pending[receiver])
+              + int'(rx_held[receiver]) + int'(pending[receiver])
               + int'(rx_credit_q[receiver]) + int'(tx_credit_q[s]);
         if (sum != DEPTH) begin
           fail($sformatf("credits from side %0d to side %0d add up to %0d", s, receiver, sum));
