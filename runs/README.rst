@@ -39,3 +39,13 @@ records below give the reports' own lines, the cause and the fix.
      - not run
      - 6,421
      - 43,200
+   * - :doc:`run2`
+     - 997694a
+     - global placement, quick global route
+     - -23.2 (placed), -24.5 (global route)
+     - -0.033, -0.047
+     - not run
+     - none
+     - not run
+     - 6,410
+     - 42,096
