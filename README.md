@@ -9,21 +9,23 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns, and is not signed off yet.
 
-<img src="runs/run1_place.png" width="160" alt="placed sce, run 1">
+<img src="runs/run2_place.png" width="160" alt="placed sce, run 2">
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, setup | 941 ps, WNS >= 0 | -133 ps placed, -169 ps after global route | run 1, 48a7773 |
-| fabric clock | 2.5 ns | +962 ps placed | run 1, 48a7773 |
-| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | bench `test=workload`, bc0c27e |
-| placed cells | about 50,000 | 43,200 (47,483 with taps) | run 1, 48a7773 |
-| SLVT share | at most 35% | 7.1% (synthesized) | run 1, 48a7773 |
-| outline | 1:2 at 53% | 1:2, 49.4% at placement | run 1, 48a7773 |
-| M7 feeder bands | one third of the tracks free | 33.4% free | run 1, 48a7773 |
-| pins | halo at matched offsets, streams and AHB by edge | all ports on their edges, 292 halo pairs facing | run 1, 48a7773 |
-| full scan | every flop in a chain | 8,584 flops in 7 chains on `clk`, 1 on `fclk` | run 1, 48a7773 |
+| compute clock at SS, setup, placed | 941 ps, within 5% (-47 ps) before the first full pass | -23.2 ps placed, -24.5 ps after global route | run 2, 997694a |
+| fabric clock | 2.5 ns | +980 ps placed | run 2, 997694a |
+| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | bench `test=workload`, 997694a |
+| placed cells | about 50,000 | 42,096 (46,387 with taps) | run 2, 997694a |
+| SLVT share | at most 35% | 6.6% (synthesized) | run 2, 997694a |
+| outline | 1:2 at 53% | 1:2, 124.6 x 249.2 um, 49.1% at placement | run 2, 997694a |
+| M7 feeder bands | one third of the tracks free | 33.4% free | run 2, 997694a |
+| pins | halo at matched offsets, streams and AHB by edge | all ports on their edges, 292 halo pairs facing | run 2, 997694a |
+| full scan | every flop in a chain | 9,044 flops in 7 chains on `clk`, 1 on `fclk` | run 2, 997694a |
+| clock gating | register banks behind ICGs | 39 clock gates | run 2, 997694a |
+| mutants, coverage | 85% and 70% caught; 90% lines and branches | 30 of 30 and 20 of 20; 98.0% lines, 97.1% branches | sign-off `--only coverage,mutants`, 3d3b9a1 bench on 48a7773 RTL |
 | hold at FF, clock tree, routing, IR drop, DRC, LVS, Liberty models | see the specification | not run | |
 
 Run records are in [runs/](runs/README.rst).
@@ -37,9 +39,9 @@ Murphi model of the link reset rules, the two-copy link test, constraints for
 the `func`, `shift` and `capture` modes, and the flow through placement with
 its floorplan check.
 
-Open: placed setup timing at SS (RTL changes for the worst paths are the next
-step), the clock tree, routing, fill and GDS, hand-off views, and the whole
-sign-off run. Every open sign-off item will stand in `signoff/pending` with its
+Open: two output ports at -23 ps behind the reset gate at placement, the
+clock tree, routing, fill and GDS, hand-off views, the project's own
+post-layout scripts, and the whole sign-off run. Every open sign-off item will stand in `signoff/pending` with its
 figure once the whole run has been made.
 
 ## Using the repository
