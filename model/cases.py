@@ -221,6 +221,10 @@ def layers(columns):
             coordinates = set(cluster(generator, range(4 + 8 * index, 10 + 8 * index), range(3, 8), range(2, 5), 0.35))
             coordinates |= set(scatter(generator, 8, xs=(0, 31), avoid=coordinates))
             scene.block(0x0200 + 3 * layer + index, scene.fill(coordinates))
+
+    # full rows, so that the popcounts behind the addresses reach their upper bits
+    coordinates = {(x, y, z) for z in (2, 3) for y in (3, 4, 5) for x in range(model.BLOCK_WIDTH)}
+    scene.block(0x0206, scene.fill(coordinates))
     return scene
 
 
