@@ -431,19 +431,30 @@ module sce_kernel_map #(
   end
 
   // JOB FORMATION
-  // Each 32-bit segment of the mask is counted on its own, and the select stage adds the three counts
-  // when it loads the job. A 96-bit count here did not fit in the cycle with the job FIFO write.
+  // Each 32-bit segment of the pair mask is counted on its own, and the select stage adds the three
+  // counts when it loads the job, because a 96-bit count did not fit in one cycle with the job FIFO
+  // write. The masks are counted without the job kind, which selects only among finished counts.
   logic [1:0]           form_kind;
-  logic [95:0]          form_mask;
+  logic [95:0]          pair_mask;
+  logic [17:0]          pair_counts;
   logic [17:0]          form_counts;
   logic                 job_push;
   logic [JOB_WIDTH-1:0] job_word;
 
   assign form_kind   = meta_kind[3];
-  assign form_mask   = job_mask(form_kind, out_line[31:0], in_line[31:0], in_line[41], in_line[50]);
-  assign form_counts = {ones32(form_mask[95:64]), ones32(form_mask[63:32]), ones32(form_mask[31:0])};
+  assign pair_mask   = job_mask(PAIR, out_line[31:0], in_line[31:0], in_line[41], in_line[50]);
+  assign pair_counts = {ones32(pair_mask[95:64]), ones32(pair_mask[63:32]), ones32(pair_mask[31:0])};
 
-  assign job_push = meta_valid[3] && |form_mask;
+  always_comb begin
+    case (form_kind)
+      PAIR:    form_counts = pair_counts;
+      DRAIN:   form_counts = {12'd0, ones32(out_line[31:0])};
+      LOAD:    form_counts = {12'd0, 6'd6};
+      default: form_counts = {12'd0, 6'd1};
+    endcase
+  end
+
+  assign job_push = meta_valid[3] && (form_kind != PAIR || |pair_mask);
   assign job_word = {form_kind, meta_center[3], meta_later[3], form_counts,
                      out_line[31:0], out_line[39:32],
                      in_line[31:0], (form_kind == LOAD) ? meta_base[3] : in_line[39:32],

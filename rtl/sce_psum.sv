@@ -78,8 +78,8 @@ module sce_psum #(
   // the psum read.
   logic                  half_clk;
   logic [COLUMNS*20-1:0] half_sums;
-  logic [19:0]           half_low  [COLUMNS];
-  logic [19:0]           half_high [COLUMNS];
+  logic [19:0]           half_low   [COLUMNS];
+  logic [19:0]           half_high  [COLUMNS];
   logic [19:0]           half_prior [COLUMNS];
   logic                  entry_write;
   logic                  entry_first;
