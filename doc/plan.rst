@@ -93,7 +93,8 @@ of the 32 output positions: ``out[x] & in[x+dx]``, where ``in[-1]`` and
 ``in[32]`` are the row's west and east halo bits. The masks are taken in the
 order dx = 0, -1, +1. Each cycle the lowest set bit of the current mask is
 selected and cleared. In the next cycle a masked popcount and the row's count
-give the input address (or the halo field's address) and the output address.
+give the input address (or the halo field's address) and the output address,
+and a token register after that add feeds the pair FIFO.
 Row pairs are read ahead while masks are being taken.
 
 Group (0, 0) with dx = 0 pairs every output voxel with itself, and it comes
@@ -148,11 +149,11 @@ another.
    * - S4
      - 8 x ``COLUMNS`` 16-bit products
    * - S5
-     - ``COLUMNS`` column sums (three adder levels)
+     - two partial sums a column (two adder levels)
    * - S6
      - column sums, east copy; psum read issued by the second cycle
    * - S7
-     - sum of both halves; psum read data arrives
+     - sum of both halves and both partial sums; psum read data arrives
    * - S8
      - psum write of entry + sum, captured output word
 
