@@ -49,3 +49,13 @@ records below give the reports' own lines, the cause and the fix.
      - not run
      - 6,410
      - 42,096
+   * - :doc:`route1`
+     - 48a7773
+     - clock tree and repair; detailed route not finished
+     - -2.1 after the tree and repair (SS)
+     - -0.010
+     - +24.1 SS, +5.2 FF
+     - none
+     - not reached
+     - 15,462 with macros
+     - not counted
