@@ -220,7 +220,7 @@ Units
    * - ``sce``
      - top: ports, macros, units
    * - ``sce_input``
-     - edge registers and skid buffer of the input stream
+     - edge registers, skid buffer and head register of the input stream
    * - ``sce_loader``
      - packet decode, weight writes, block loads, face words
    * - ``sce_buffers``
@@ -229,6 +229,7 @@ Units
      - received faces into the loading buffers
    * - ``sce_halo_link``
      - one link: edge registers, send queue, credits, link init, receive FIFO
+       and its head register
    * - ``sce_kernel_map``
      - row walk, masks, select-and-clear, tokens
    * - ``sce_array``

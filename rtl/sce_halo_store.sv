@@ -119,13 +119,20 @@ module sce_halo_store (
   logic [1:0] compared_q;
 
   for (genvar s = 0; s < 2; s++) begin : g_compare
-    logic [15:0] difference;
+    logic [15:0] difference [2];
+    logic [1:0]  equal;
+    logic [1:0]  older;
 
-    assign difference = rx_word[s][15:0] - number[target_buf[s]];
+    // both buffers compared, then the awaited one picked
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign difference[b] = rx_word[s][15:0] - number[b];
+      assign equal[b]      = (rx_word[s][15:0] == number[b]);
+      assign older[b]      = difference[b][15];
+    end
 
     always_ff @(posedge clk) begin
-      start_equal_q[s] <= (difference == 16'd0);
-      start_older_q[s] <= difference[15];
+      start_equal_q[s] <= equal[target_buf[s]];
+      start_older_q[s] <= older[target_buf[s]];
     end
   end
 
