@@ -1,0 +1,80 @@
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/figures.tcl
+
+read_db $::env(BUILD)/5_route.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# FILL
+
+# Plain fill only. Decap cells placed after routing can break the spacing to
+# wires that the router left beside their M1.
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+# FINAL DATABASE
+
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(BUILD)/6_final.odb
+write_def $::env(BUILD)/6_final.def
+set physical_masters [concat $fill_masters TAPCELL_ASAP7_75t_R]
+write_verilog -remove_cells $physical_masters $::env(BUILD)/6_final.v
+
+# UTILIZATION
+
+# Standard cells with taps, fill left out, and macros, over the core.
+set cell_area 0.0
+set macro_area 0.0
+set fill_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isFiller]} {
+    set fill_area [expr {$fill_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set figures [list \
+  cells $cells \
+  cell_area_um2 [format %.1f $cell_area] \
+  macro_area_um2 [format %.1f $macro_area] \
+  fill_area_um2 [format %.1f $fill_area] \
+  core_area_um2 [format %.1f $core_area] \
+  utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+
+# EXTRACTION AND TIMING
+
+# The platform has one set of extraction rules, so both scenes read the same
+# parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/6_final.spef
+foreach scene [get_scenes *] {
+  read_spef -corner $scene $::env(BUILD)/6_final.spef
+}
+
+lappend figures {*}[slack_figures final]
+lappend figures {*}[clock_tree_figures final clk {in_* out_* halo_*} {halo_*}]
+lappend figures {*}[clock_tree_figures final fclk {ahb_*} {}]
+
+write_timing_reports $reports/6_final
+
+write_figures $reports/6_final_figures.txt $figures
