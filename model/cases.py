@@ -162,6 +162,9 @@ def mixed(columns):
         cluster(generator, range(8, 14), range(5, 10), range(3, 6), 0.45),
         scatter(generator, 14) + list(edge_pairs(generator, "east", 3)),
     ]
+
+    # full rows, which fill the pair FIFO fastest while the stalls run holds the output
+    layouts.append([(x, y, z) for z in (2, 3) for y in (3, 4, 5) for x in range(model.BLOCK_WIDTH)])
     for index, coordinates in enumerate(layouts):
         coordinates = set(coordinates)
         if not halo_rows_unique(coordinates):
