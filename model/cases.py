@@ -165,6 +165,9 @@ def mixed(columns):
 
     # full rows, which fill the pair FIFO fastest while the stalls run holds the output
     layouts.append([(x, y, z) for z in (2, 3) for y in (3, 4, 5) for x in range(model.BLOCK_WIDTH)])
+
+    # a checkerboard, whose masks between neighboring rows set every other bit
+    layouts.append([(x, y, z) for z in (2, 3) for y in range(3, 7) for x in range(model.BLOCK_WIDTH) if (x + y + z) % 2 == 0])
     for index, coordinates in enumerate(layouts):
         coordinates = set(coordinates)
         if not halo_rows_unique(coordinates):
