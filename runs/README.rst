@@ -59,3 +59,13 @@ records below give the reports' own lines, the cause and the fix.
      - not reached
      - 15,462 with macros
      - not counted
+   * - :doc:`run3`
+     - b2b0574
+     - global placement, quick global route
+     - -27.3 (placed), -33.1 (global route)
+     - -0.027, -0.341
+     - not run
+     - none
+     - not run
+     - 6,420
+     - 42,131

@@ -9,24 +9,25 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns, and is not signed off yet.
 
-<img src="runs/run2_place.png" width="160" alt="placed sce, run 2">
+<img src="runs/run3_place.png" width="160" alt="placed sce, run 3">
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, setup, placed | 941 ps, within 5% (-47 ps) before the first full pass | -23.2 ps placed, -24.5 ps after global route | run 2, 997694a |
-| fabric clock | 2.5 ns | +980 ps placed | run 2, 997694a |
-| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | bench `test=workload`, 997694a |
-| placed cells | about 50,000 | 42,096 (46,387 with taps) | run 2, 997694a |
-| SLVT share | at most 35% | 6.6% (synthesized) | run 2, 997694a |
-| outline | 1:2 at 53% | 1:2, 124.6 x 249.2 um, 49.1% at placement | run 2, 997694a |
+| compute clock at SS, setup, placed | 941 ps, within 5% (-47 ps) before the first full pass | -27.3 ps placed, -33.1 ps after global route (run 2: -23.2 and -24.5) | run 3, b2b0574 |
+| fabric clock | 2.5 ns | +957 ps placed | run 3, b2b0574 |
+| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | bench `test=workload`, b2b0574 |
+| placed cells | about 50,000 | 42,131 (46,426 with taps) | run 3, b2b0574 |
+| SLVT share | at most 35% | 6.5% (synthesized) | run 3, b2b0574 |
+| outline | 1:2 at 53% | 1:2, 124.6 x 249.3 um, 49.1% at placement | run 3, b2b0574 |
 | M7 feeder bands | one third of the tracks free | 33.4% free | run 2, 997694a |
 | pins | halo at matched offsets, streams and AHB by edge | all ports on their edges, 292 halo pairs facing | run 2, 997694a |
 | full scan | every flop in a chain | 9,044 flops in 7 chains on `clk`, 1 on `fclk` | run 2, 997694a |
 | clock gating | register banks behind ICGs | 39 clock gates | run 2, 997694a |
-| mutants, coverage | 85% and 70% caught; 90% lines and branches | 30 of 30 and 20 of 20; 98.0% lines, 97.1% branches | sign-off `--only coverage,mutants`, 3d3b9a1 bench on 48a7773 RTL |
-| hold at FF, clock tree, routing, IR drop, DRC, LVS, Liberty models | see the specification | not run | |
+| mutants, coverage | 85% and 70% caught; 90% lines and branches | 30 of 30 and 20 of 20; 98.1% lines, 97.1% branches | `signoff run --only lock,design,bench,coverage,mutants`, 2a5dd74 |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 296 ps, 61 ps, 29 ps on run 1's placement | route 1, 48a7773 |
+| hold at FF, routing, IR drop, DRC, LVS, Liberty models | see the specification | not run | |
 
 Run records are in [runs/](runs/README.rst).
 
@@ -34,13 +35,14 @@ Run records are in [runs/](runs/README.rst).
 
 Closed: the specification and review table (doc/), the bit-exact reference
 model and its cases, the RTL at full size, the self-checking testbench (all
-twelve runs pass; sign-off's lock, design, bench and mutant checks pass), the
+twelve runs pass; sign-off's lock, design, bench, coverage and mutant checks
+pass), the
 Murphi model of the link reset rules, the two-copy link test, constraints for
 the `func`, `shift` and `capture` modes, and the flow through placement with
 its floorplan check.
 
-Open: two output ports at -23 ps behind the reset gate at placement, the
-clock tree, routing, fill and GDS, hand-off views, the project's own
+Open: the output ports behind the reset gate (-27 ps on `out_valid` at
+placement), the clock tree on the current RTL, routing, fill and GDS, hand-off views, the project's own
 post-layout scripts, and the whole sign-off run. Every open sign-off item will stand in `signoff/pending` with its
 figure once the whole run has been made.
 
