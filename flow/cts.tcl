@@ -34,10 +34,10 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off t
 # reaches both edges through the same depth, and the tree builder balances
 # its root against the register tree. Registers behind a clock gate stay
 # where they are.
-set clock_net [[$block findBTerm clk] getNet]
+set root_net [[$block findBTerm clk] getNet]
 set halo_net [odb::dbNet_create $block clk_halo]
 set halo_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_halo_root]
-[$halo_root findITerm A] connect $clock_net
+[$halo_root findITerm A] connect $root_net
 [$halo_root findITerm Y] connect $halo_net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $halo_root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2 * [$block getDbUnitsPerMicron]}]
@@ -46,7 +46,7 @@ $halo_root setPlacementStatus PLACED
 set halo_count 0
 foreach register [clock_port_registers halo_*] {
   set iterm [[db_instance $register] findITerm CLK]
-  if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+  if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
     $iterm disconnect
     $iterm connect $halo_net
     incr halo_count

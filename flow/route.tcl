@@ -47,18 +47,22 @@ set figures [slack_figures global_route]
 
 # REPAIR ON ROUTED ESTIMATES
 
-# Setup and hold are repaired once more on global-route parasitics, and the
-# nets that the repair touched are routed again. Hold repair may use the RVT
-# delay cells, as after the tree.
+# Slew, setup and hold are repaired once more on global-route parasitics, and
+# the nets that the repairs touched are routed again.
+
 # The reset bypass is constant while test_mode is held at 0, and the repair
 # skips constant nets, so test_mode is freed while it runs.
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -verbose
+
+# Hold repair may use the RVT delay cells, as after the tree.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
