@@ -16,8 +16,8 @@ proc clock_register_latencies {clock scene} {
 }
 
 # Registers whose data comes straight from an input or goes straight to an
-# output, found through the combinational logic. The scan and reset controls
-# reach every register and are left out.
+# output, through combinational logic only. The callers leave the scan and
+# reset controls out of the patterns, since those reach every register.
 proc clock_port_registers {ports} {
   set registers {}
   set inputs [get_ports -quiet $ports -filter "direction == input"]

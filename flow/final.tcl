@@ -15,9 +15,13 @@ file mkdir $reports
 
 # FILL
 
-# Plain fill only. Decap cells placed after routing can break the spacing to
-# wires that the router left beside their M1.
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fill only, in the threshold flavour of the cells beside each gap.
+# Decap cells placed after routing can break the spacing to wires that the
+# router left beside their M1.
+set fill_masters {}
+foreach flavour {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_masters
 check_placement -verbose
 global_connect

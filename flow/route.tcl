@@ -75,9 +75,13 @@ lappend figures {*}[clock_tree_figures global_route clk {in_* out_* halo_*} {hal
 report_design_area
 
 # DETAILED ROUTE
+
+# The router stops after ten passes. Past the fourth, its stubborn-tile passes
+# took four minutes each here and left the last few violations in place, so
+# those are reported and fixed by hand instead.
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 10 \
   -verbose 1
 
 # The router writes one violation per entry of its report.
@@ -96,23 +100,38 @@ puts "route: $drc_count violations after detailed route"
 
 # FEEDER BAND CHECK
 
-# Every M7 segment of a routed net must lie outside both bands.
+# Every M7 segment, and every via that lands on M7, of a routed net must lie
+# outside both bands.
 set intrusions {}
-set shape [odb::dbShape]
+set walker [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  for {set i 0} {$i < [$wire count]} {incr i} {
-    $wire getShape $i $shape
-    if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
-      continue
-    }
-    foreach band $bands {
-      lassign $band low high
-      if {[$shape xMin] < $high && [$shape xMax] > $low} {
-        lappend intrusions [$net getName]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer ne $m7} {
+        continue
+      }
+      foreach band $bands {
+        lassign $band low high
+        if {[$shape xMin] < $high && [$shape xMax] > $low} {
+          lappend intrusions [$net getName]
+        }
       }
     }
   }
