@@ -157,7 +157,7 @@ cases:
 	python3 model/cases.py
 
 ci-bench:
-	signoff run signoff/sce.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+	signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 
 ci: model-test ci-bench ci-flow
 
