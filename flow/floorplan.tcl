@@ -124,6 +124,11 @@ set column_left [dict create \
 # whole number of rows, about 45 um.
 set south_band [expr {$row_height * round(45.0 / $row_height)}]
 set north_band_min 10.0
+
+# Stacked macros keep one row height between them. The lowest read-data pin
+# lies 0.048 um above the macro's edge, closer than the M4 spacing to the
+# obstruction of an abutted macro below.
+set macro_gap $row_height
 dict for {column spec} $columns {
   lassign $spec orientation names
   set x [dict get $column_left $column]
@@ -132,8 +137,9 @@ dict for {column spec} $columns {
     set inst [dict get $macros $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $macro_gap}]
   }
+  set y [expr {$y - $macro_gap}]
   if {$y > $core_top - $north_band_min} {
     error "floorplan: the $column column reaches [format %.2f $y] um, leaving no north band below [format %.2f $core_top] um"
   }

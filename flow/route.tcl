@@ -58,9 +58,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 repair_timing -setup -verbose
 
-# Hold repair may use the RVT delay cells, as after the tree.
+# Hold repair may use the RVT delay cells, as after the tree. Legalization
+# and extraction moved the scan hops between link FIFO entries by up to 8 ps
+# at FF after a repair to 5 ps, so the margin is 15 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 global_route -start_incremental

@@ -31,6 +31,7 @@ MASTERS = {
     "u_weight3": "fakeram_256x64", "u_bitmap0": "fakeram_256x64", "u_bitmap1": "fakeram_256x64",
 }
 MACRO_HALO_UM = (1.08, 0.54)
+MACRO_GAP_UM = 0.27  # between stacked macros, for the M4 spacing at their edge pins
 CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "fclk"}
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[[0-9]+\\?\])?(_reg)?($|\$)")
 BUFFER = re.compile(r"^(BUFx|HB[0-9]x|CKBUF)")
@@ -165,8 +166,10 @@ def check_macros(block, results):
         if abs(um(bottom - core.yMin(), dbu) - SOUTH_BAND_UM) > 1.0:
             problems.append(f"the {column} column starts {um(bottom - core.yMin(), dbu):.2f} um above the core, not {SOUTH_BAND_UM}")
         for lower, upper in zip(members, members[1:]):
-            if upper.getBBox().yMin() < lower.getBBox().yMax():
-                problems.append(f"{upper.getName()} is not stacked north of {lower.getName()}")
+            gap = um(upper.getBBox().yMin() - lower.getBBox().yMax(), dbu)
+            if gap < MACRO_GAP_UM - 1e-6:
+                problems.append(f"{upper.getName()} lies {gap:.3f} um above {lower.getName()}, "
+                                f"less than the {MACRO_GAP_UM} um between stacked macros")
     if all(role in macros for role in MASTERS):
         if macros["u_feature0"].getBBox().xMin() != core.xMin():
             problems.append("the west column is not flush with the core's west edge")
