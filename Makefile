@@ -84,7 +84,7 @@ $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-final: $(BUILD)/6_final.gds
+final: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
 
 $(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/5_route.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
@@ -98,8 +98,23 @@ $(STAMPS)/gds.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
 $(BUILD)/6_final.gds: $(STAMPS)/gds.stamp | $(LOGS)
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $@ 2>&1 | tee $(LOGS)/6_gds.log
 
+# Sign-off runs every check of the signoff command, then the project's own
+# post-layout checks and their bad inputs. Every step runs even after a
+# failure, and the target fails if any of them failed.
+OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets check-targets-bad \
+  flat-timing flat-timing-bad
+
+$(BUILD)/reports/final.png: $(BUILD)/6_final.odb flow/picture.tcl | $(LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
+
 signoff: final
-	signoff run signoff/sce.toml
+	failed=""; \
+	signoff run signoff/sce.toml -j $(THREADS) || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
@@ -166,3 +181,5 @@ clean-flow:
 	rm -f $(BUILD)/reports/3_place_* $(BUILD)/reports/place_* $(BUILD)/reports/check_floorplan*
 
 FORCE:
+
+include $(sort $(wildcard make/*.mk))

@@ -21,6 +21,16 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
+# In the shift and capture modes rst_n and frst_n are timed like the other
+# inputs, with no delay after the mean clock arrival, and their paths into the
+# reset synchronizers' first stages then need hold repair. Once the tree is
+# built the flow gives them that hold check in its own timing too.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  unset_path_exceptions -hold -from [get_ports {rst_n frst_n}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival fclk] -min 0 [get_ports frst_n]
+}
+
 # Without a fanout bound the repair strings the buffers of scan_en, which
 # reaches every register, into one long chain instead of a tree.
 set_max_fanout 32 [current_design]
