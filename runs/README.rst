@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at SS with
 scan flops, 5% OCV and 28 ps of setup uncertainty, ideal clocks before the
-clock tree. Placed cells count standard cells without taps or fill. The
+clock tree. Hold is at the fast corner unless the row says otherwise. Placed cells count standard cells without taps or fill. The
 records below give the reports' own lines, the cause and the fix.
 
 .. list-table::
@@ -69,3 +69,13 @@ records below give the reports' own lines, the cause and the fix.
      - not run
      - 6,420
      - 42,131
+   * - :doc:`run4`
+     - b2b0574
+     - GDS and a whole sign-off run
+     - +19.8 (extracted; sign-off +19.8)
+     - 0
+     - -3.0 FF in func, -16.9 in the test modes (sign-off)
+     - none
+     - 6 (M4 spacing at stacked macros)
+     - 15,400 with macros; 6,974 standard cells (sign-off)
+     - 46,845 without taps (sign-off)
