@@ -368,3 +368,40 @@ band.
 Scan: every register is a scan flop, in seven chains on ``clk`` and one on
 ``fclk``, stitched by placement. No chain ends on a synchronizer's first
 stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b2b0574, the RTL that run 4 took to GDS and
+through a whole sign-off run. From here on an RTL change needs a reason from
+a report, a review finding or a failing test, and the run record that gave
+it is named in the commit.
+
+The frozen design needs this outline at 53% utilization, 1:2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+     - source
+   * - standard cells with taps
+     - 7,099 um2
+     - run 4, final database (6,974 um2 of cells and 4,295 taps)
+   * - macros
+     - 8,427 um2
+     - three 256x128 and six 256x64
+   * - core at 53%
+     - 29,294 um2
+     - (7,099 + 8,427) / 0.53
+   * - core, 1:2
+     - 120.5 x 243.1 um
+     - width sqrt(29,294 / 2)
+   * - die, 1.08 um margin
+     - 122.6 x 245.3 um
+     - width W from (W - 2.16)(2W - 2.16) = 29,294, on the 0.054 um grid
+
+The floorplan script sizes the core from the scan netlist's cell area. Run 4
+grew from 6,222 um2 after scan insertion to 6,974 um2 at the end, 12%, so the
+script now takes 12% of growth where it took 20%. Run 4's own outline, 124.6
+x 249.3 um, came out at 51.3%.

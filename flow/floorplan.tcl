@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cell area is taken 20% above the scan netlist's, for the growth through
+# Cell area is taken 12% above the scan netlist's, for the growth through
 # placement repair, port buffers, the clock tree and hold buffers, because the
-# 53% holds on the final database.
+# 53% holds on the final database. Run 4 grew by 12.1% from 6,222 um2.
 set utilization 0.53
-set cell_growth 1.20
+set cell_growth 1.12
 set cell_area [expr {$cell_area * $cell_growth}]
 
 # Taps are counted before the rows exist: one every twice the tap distance in
