@@ -15,7 +15,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: synth floorplan place place-report cts route final signoff
+.PHONY: synth floorplan place place-report cts route final eco signoff
 .PHONY: check-floorplan check-floorplan-bad signoff-early ci-bench ci-flow ci clean-flow FORCE
 
 # A stage is redone when the content of its inputs changes. Each stamp is
@@ -84,7 +84,7 @@ $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-final: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
+final: $(BUILD)/7_eco.gds $(BUILD)/reports/final.png
 
 $(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/5_route.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
@@ -104,7 +104,30 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.stamp | $(LOGS)
 OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets check-targets-bad \
   flat-timing flat-timing-bad
 
-$(BUILD)/reports/final.png: $(BUILD)/6_final.odb flow/picture.tcl | $(LOGS)
+# ECO
+# The last hold misses are repaired on the routed database, and the result is
+# finished again by the final stage under the name 7_eco.
+eco: $(BUILD)/7_eco.gds
+
+$(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) flow/eco.tcl $(LATE_STAGE_TCL)
+
+$(BUILD)/6_1_eco.odb: $(STAMPS)/eco.stamp | $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+
+$(STAMPS)/eco_final.stamp: $(BUILD)/6_1_eco.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/6_1_eco.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco_final.stamp | $(LOGS)
+	FINAL_SOURCE=6_1_eco FINAL_RESULT=7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+$(STAMPS)/eco_gds.stamp: $(BUILD)/7_eco.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/7_eco.def scripts/stream_gds.py
+
+$(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.stamp | $(LOGS)
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/7_eco.def $@ 2>&1 | tee $(LOGS)/7_gds.log
+
+$(BUILD)/reports/final.png: $(BUILD)/7_eco.odb flow/picture.tcl | $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
 
 signoff: final
@@ -181,5 +204,9 @@ clean-flow:
 	rm -f $(BUILD)/reports/3_place_* $(BUILD)/reports/place_* $(BUILD)/reports/check_floorplan*
 
 FORCE:
+
+# The post-layout checks, the views and sign-off read the database after the
+# ECO.
+FINAL_NAME := 7_eco
 
 include $(sort $(wildcard make/*.mk))

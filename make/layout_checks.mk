@@ -2,9 +2,9 @@
 # These targets read the final database as it stands and never build it, so
 # a missing file makes the check fail instead of starting the flow.
 CHECKS = $(BUILD)/checks
-FINAL_ODB ?= $(BUILD)/6_final.odb
-FINAL_SPEF ?= $(BUILD)/6_final.spef
-FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_ODB ?= $(BUILD)/$(FINAL_NAME).odb
+FINAL_SPEF ?= $(BUILD)/$(FINAL_NAME).spef
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_NAME).v
 SIGNOFF_OUT ?= build/signoff/sce
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 CHECK_TARGETS = openroad -python -exit scripts/check_targets.py

@@ -1,5 +1,5 @@
 # POST-LAYOUT SIMULATION
-FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_NAME).v
 CHECKS := $(BUILD)/checks
 
 .PHONY: scan-shift scan-shift-bad four-state four-state-bad

@@ -3,7 +3,7 @@
 VIEWS := $(BUILD)/views
 VIEW_CHECKS := $(BUILD)/checks
 VIEW_SDC := constraints/sce_func.sdc
-FINAL := $(BUILD)/6_final
+FINAL := $(BUILD)/$(FINAL_NAME)
 VIEW_FILES := sce.lef sce_ss.lib sce_tt.lib sce_ff.lib sce.v sce.spef sce.sdc sce.gds sce_pins.csv
 
 .PHONY: views check-views check-views-bad

@@ -31,7 +31,7 @@ MASTERS = {
     "u_weight3": "fakeram_256x64", "u_bitmap0": "fakeram_256x64", "u_bitmap1": "fakeram_256x64",
 }
 MACRO_HALO_UM = (1.08, 0.54)
-MACRO_GAP_UM = 0.27  # between stacked macros, for the M4 spacing at their edge pins
+MACRO_GAP_UM = 0.24  # between stacked macros: a row height, on the 0.048 um grid that place_macro snaps to
 CHAINS = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "fclk"}
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[[0-9]+\\?\])?(_reg)?($|\$)")
 BUFFER = re.compile(r"^(BUFx|HB[0-9]x|CKBUF)")
