@@ -2,7 +2,14 @@ source flow/platform.tcl
 source flow/corners.tcl
 source flow/figures.tcl
 
-read_db $::env(BUILD)/5_route.odb
+# The stage finishes the routed database and, after the ECO, the ECO's.
+set source_db 5_route
+set result 6_final
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source_db $::env(FINAL_SOURCE)
+  set result $::env(FINAL_RESULT)
+}
+read_db $::env(BUILD)/$source_db.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_wire_rc -clock -layer M5
@@ -30,10 +37,10 @@ global_connect
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
-write_db $::env(BUILD)/6_final.odb
-write_def $::env(BUILD)/6_final.def
+write_db $::env(BUILD)/$result.odb
+write_def $::env(BUILD)/$result.def
 set physical_masters [concat $fill_masters TAPCELL_ASAP7_75t_R]
-write_verilog -remove_cells $physical_masters $::env(BUILD)/6_final.v
+write_verilog -remove_cells $physical_masters $::env(BUILD)/$result.v
 
 # UTILIZATION
 
@@ -70,15 +77,15 @@ set figures [list \
 # parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/6_final.spef
+write_spef $::env(BUILD)/$result.spef
 foreach scene [get_scenes *] {
-  read_spef -corner $scene $::env(BUILD)/6_final.spef
+  read_spef -corner $scene $::env(BUILD)/$result.spef
 }
 
 lappend figures {*}[slack_figures final]
 lappend figures {*}[clock_tree_figures final clk {in_* out_* halo_*} {halo_*}]
 lappend figures {*}[clock_tree_figures final fclk {ahb_*} {}]
 
-write_timing_reports $reports/6_final
+write_timing_reports $reports/$result
 
-write_figures $reports/6_final_figures.txt $figures
+write_figures $reports/${result}_figures.txt $figures

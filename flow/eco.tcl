@@ -1,0 +1,88 @@
+source flow/platform.tcl
+source flow/corners.tcl
+source flow/figures.tcl
+
+read_db $::env(BUILD)/6_final.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# PARASITICS OF THE ROUTED WIRES
+foreach scene [get_scenes *] {
+  read_spef -corner $scene $::env(BUILD)/6_final.spef
+}
+set figures [slack_figures eco_start]
+
+# HOLD REPAIR
+# The last hold misses are fixed on the routed database. Every cell that is
+# already placed is locked, so that only the new buffers move, and the nets
+# that gain a buffer are routed again. Nothing else is rerouted.
+remove_fillers
+set placed {}
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set before [llength [$block getInsts]]
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 4 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $reports/6_1_eco_drc.rpt \
+  -droute_end_iter 10 \
+  -verbose 1
+
+set drc_count 0
+if {[file exists $reports/6_1_eco_drc.rpt]} {
+  set stream [open $reports/6_1_eco_drc.rpt]
+  foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_count
+    }
+  }
+  close $stream
+}
+lappend figures eco_drc_count $drc_count
+puts "eco: $drc_count violations after detailed route"
+
+write_figures $reports/6_1_eco_figures.txt $figures
+write_db $::env(BUILD)/6_1_eco.odb
