@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $::env(BUILD)/6_final.odb
+read_db $::env(BUILD)/7_eco.odb
 
 # LAYOUT PICTURE
 # Supply nets hide the cells, so they are left out of the picture.
