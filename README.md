@@ -9,42 +9,63 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns, and is not signed off yet.
 
-<img src="runs/run3_place.png" width="160" alt="placed sce, run 3">
+<img src="runs/run4_final.png" width="160" alt="routed sce, run 4">
 
 ## Targets and results
 
+Sign-off figures come from `signoff run signoff/sce.toml` on the final
+database of the run named. Run 4 is the first pass to GDS, on the RTL of
+commit b2b0574, the RTL freeze.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, setup, placed | 941 ps, within 5% (-47 ps) before the first full pass | -27.3 ps placed, -33.1 ps after global route (run 2: -23.2 and -24.5) | run 3, b2b0574 |
-| fabric clock | 2.5 ns | +957 ps placed | run 3, b2b0574 |
-| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | bench `test=workload`, b2b0574 |
-| placed cells | about 50,000 | 42,131 (46,426 with taps) | run 3, b2b0574 |
-| SLVT share | at most 35% | 6.5% (synthesized) | run 3, b2b0574 |
-| outline | 1:2 at 53% | 1:2, 124.6 x 249.3 um, 49.1% at placement | run 3, b2b0574 |
-| M7 feeder bands | one third of the tracks free | 33.4% free | run 2, 997694a |
-| pins | halo at matched offsets, streams and AHB by edge | all ports on their edges, 292 halo pairs facing | run 2, 997694a |
-| full scan | every flop in a chain | 9,044 flops in 7 chains on `clk`, 1 on `fclk` | run 2, 997694a |
-| clock gating | register banks behind ICGs | 39 clock gates | run 2, 997694a |
-| mutants, coverage | 85% and 70% caught; 90% lines and branches | 30 of 30 and 20 of 20; 98.1% lines, 97.1% branches | `signoff run --only lock,design,bench,coverage,mutants`, 2a5dd74 |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 296 ps, 61 ps, 29 ps on run 1's placement | route 1, 48a7773 |
-| hold at FF, routing, IR drop, DRC, LVS, Liberty models | see the specification | not run | |
+| compute clock, setup at SS | 941 ps, slack at least 0 | +19.8 ps (TT +142.9, FF +194.7) | run 4 sign-off, a8a28cb |
+| hold, every mode and corner | at least 0 | -16.9 ps (`rst_n` into its synchronizer in the test modes), -3.0 ps at FF in `func` | run 4 sign-off, a8a28cb |
+| fabric clock | 2.5 ns | met, +662 ps on the crossing bound | run 4, a8a28cb |
+| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | run 4 sign-off (bench `test=workload`) |
+| placed cells | about 50,000 | 46,845 without taps, 51,140 with taps | run 4 sign-off, final database |
+| outline | 1:2 at 53% | 124.6 x 249.3 um, 51.3%; the frozen design needs 122.6 x 245.3 um | run 4, doc/plan.rst |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 269 ps, 47 ps, 19.6 ps | run 4, `make check-targets` |
+| SLVT share | at most 35% of cells | 5.3% | run 4, `make check-targets` |
+| M7 feeder bands | one third of the tracks free | both bands clear, 84% of M7 tracks free | run 4, `make check-targets` |
+| pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | run 4, `make check-targets` |
+| full scan | every flop in a chain | 9,044 flops in 7 chains on `clk` and 1 on `fclk`; shift simulation passes | run 4, `make scan-shift` |
+| static IR drop | within 3% per rail | 2.25% | run 4 sign-off (estimate: fakeram power from the specification) |
+| power | not bounded | 77.3 mW on the workload | run 4 sign-off |
+| routing | no violation | 6 M4 spacing markers at stacked macros | run 4 sign-off |
+| DRC, LVS | clean | pass (fakeram as black boxes) | run 4 sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1% and 97.1%; 30 of 30 and 20 of 20 | run 4 sign-off |
+| Liberty models | within 10 ps of the block at every port | up to 26 ps (input setup) and 229 ps (output hold) off at SS | run 4, `make check-views` |
 
 Run records are in [runs/](runs/README.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and review table (doc/), the bit-exact reference
-model and its cases, the RTL at full size, the self-checking testbench (all
-twelve runs pass; sign-off's lock, design, bench, coverage and mutant checks
-pass), the
-Murphi model of the link reset rules, the two-copy link test, constraints for
-the `func`, `shift` and `capture` modes, and the flow through placement with
-its floorplan check.
+The block is not signed off. The open items stand in `signoff/pending`, each
+with its figure.
 
-Open: the output ports behind the reset gate (-27 ps on `out_valid` at
-placement), the clock tree on the current RTL, routing, fill and GDS, hand-off views, the project's own
-post-layout scripts, and the whole sign-off run. Every open sign-off item will stand in `signoff/pending` with its
-figure once the whole run has been made.
+Closed: the specification and review table (doc/), the bit-exact reference
+model and its cases, the RTL at full size, frozen at b2b0574, the
+self-checking testbench, the Murphi model of the link reset rules, the
+two-copy link test, constraints for the `func`, `shift` and `capture` modes,
+and the whole flow to GDS with an ECO stage. Of sign-off's checks, 25 pass on
+run 4, among them gatesim, equiv, crossings, power, IR drop, DRC and LVS. The
+project's own scan shift, four-state, target and flat timing checks pass on
+run 4.
+
+Open:
+
+- Hold: run 4 missed by 16.9 ps in the test modes and 3.0 ps at FF; the ECO
+  stage repairs them on the routed database.
+- Routing: six M4 spacing markers where a macro's lowest pin faces the macro
+  abutted below. The floorplan now keeps a row between stacked macros; no
+  routed database has it yet.
+- The `rtl` check: 387 registers of the RTL find no partner in the netlist,
+  and their fan-out is not proved. Equivalence with the synthesized netlist
+  and gate-level simulation pass. The cause is not found.
+- The Liberty models miss their 10 ps agreement, because write_timing_model
+  drops the derates and writes one clock-to-output value for early and late.
+- The two-instance check of the halo links from the models.
 
 ## Using the repository
 
@@ -53,9 +74,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, `signoff run signoff/sce.toml --only
-lock,design,bench,mutants`, then synthesis, floorplan, grid and placement,
-the floorplan check and its failing case, and `signoff run --early` on the
-placed database. Other targets:
+lock,design,bench,coverage,mutants`, then synthesis, floorplan, grid and
+placement, the floorplan check and its failing case, and `signoff run
+--early` on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
@@ -63,11 +84,25 @@ placed database. Other targets:
 | `make pair` | the two-copy test: two blocks joined by their halo links, each reset alone and both with release offsets |
 | `make model` | the Murphi model of the halo link (needs rumur, Debian package `rumur`) |
 | `make cases` | writes `tests/cases/` from the reference model |
-| `make synth`, `make floorplan`, `make place`, `make place-report` | the flow, stage by stage, into `build/sce` |
-| `make signoff` | the whole sign-off run on the final database |
+| `make synth`, `floorplan`, `place`, `cts`, `route` | the flow, stage by stage, into `build/sce` |
+| `make final` | fill, extraction and GDS, then the ECO stage and its final database `7_eco` |
+| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin-order file in `build/sce/views` |
+| `make signoff` | the whole flow, the whole sign-off run, then the project's own checks |
+
+The project's own checks, each with a target that shows it failing on a
+broken copy (`-bad`):
+
+| target | what it checks |
+|---|---|
+| `make scan-shift` | shifts a pattern through every chain of the final netlist in Icarus, and checks that every flop is on one chain |
+| `make four-state` | a four-state Icarus run of the final netlist, in which no control output may be unknown after reset |
+| `make check-targets` | utilization, clock insertion, skew, halo register spread, SLVT share, pin sides and halo offsets, free M7 feeder bands |
+| `make flat-timing` | the design is one level, so this times the flat final netlist with sign-off's parasitics at SS and FF and compares with sign-off's slack |
+| `make check-views` | each corner's Liberty model against the block's own timing at every port |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
-committed files.
+committed files. The flow takes about two hours on eight threads, most of it
+in detailed routing.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
@@ -80,11 +115,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `doc/` | the plan (specification, floorplan and clocking), interface, review table, verification notes |
 | `rtl/` | SystemVerilog, one module per file, top `sce` |
-| `tb/` | the top-level testbench, the two-copy test, unit benches in `tb/unit/`, local kit cell models in `tb/models/` |
+| `tb/` | the top-level testbench, the two-copy test, unit benches in `tb/unit/`, the scan and four-state benches, local kit cell models in `tb/models/` |
 | `model/` | the Python reference model and the case generator |
-| `tests/cases/` | generated cases and the floorplan check's failing case |
+| `tests/cases/` | generated cases and the failing inputs of the project's own checks |
 | `formal/` | the Murphi model of the halo link |
 | `constraints/` | SDC by mode |
-| `flow/`, `scripts/` | Yosys and OpenROAD scripts, one per stage, and the project's own checks |
+| `flow/`, `scripts/`, `make/` | Yosys and OpenROAD scripts, one per stage, the project's own checks and their make targets |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
