@@ -133,3 +133,49 @@ cut by it waits for all four credits to return before its next face.
 
 The last run in ``design.json`` is ``test=reset_clk`` on the ``faces`` case,
 in which a neighbor must finish a face that the block's reset cut.
+
+Post-layout checks
+------------------
+
+Sign-off runs the bench on the synthesized and the final netlist (gatesim),
+proves the final netlist equal to the synthesized one and compares it with
+the RTL. The checks below cover what sign-off leaves to the project. Each has
+a make target and a ``-bad`` target that breaks a copy of the input and passes
+only if the check then fails with the listed failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - what it checks
+   * - ``scan-shift``
+     - final netlist
+     - traces the eight chains through buffers and inverters, checks that
+       every flop is on exactly one chain, that no chain ends on a
+       synchronizer's first stage and that every clock gate's test enable
+       comes from ``scan_en``, then shifts 96 bits through every chain in
+       Icarus at the 10 ns test period
+   * - ``four-state``
+     - final netlist
+     - Icarus with every flop unknown at start: after both resets no
+       control output is X or Z, and data outputs are known while their valid
+       is high
+   * - ``check-targets``
+     - final database and parasitics
+     - utilization 50% to 56%, ``clk`` insertion at most 350 ps, skew within
+       80 ps and halo registers within 40 ps at SS, SLVT at most 35% of
+       cells, pin sides and halo offsets, every M7 track in both feeder bands
+       free and at least a third of all M7 tracks free
+   * - ``flat-timing``
+     - final netlist, sign-off's parasitics
+     - setup and hold slack at SS and FF within 5 ps of sign-off's
+   * - ``check-views``
+     - Liberty views
+     - each corner's model against the block's own timing, port by port,
+       within 10 ps
+
+The scan and four-state runs have no cell delays, so shift timing is left to
+sign-off's ``shift`` mode. With idle inputs the four-state run never raises
+``out_valid``, so it checks the output data only in principle, and it makes no
+AHB access.
