@@ -6,7 +6,11 @@ BUILD ?= build/sce
 NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/sce_func.sdc
 THREADS ?= 4
-export BUILD NETLIST SDC THREADS
+
+# The post-layout checks, the views and sign-off read this database. With the
+# ECO stage in the flow it becomes 7_eco.
+FINAL_NAME := 6_final
+export BUILD NETLIST SDC THREADS FINAL_NAME
 
 OPENROAD := openroad -no_splash -exit
 CHECK := openroad -python -exit scripts/check_floorplan.py
@@ -84,7 +88,7 @@ $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-final: $(BUILD)/7_eco.gds $(BUILD)/reports/final.png
+final: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
 
 $(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/5_route.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
@@ -106,7 +110,8 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets 
 
 # ECO
 # The last hold misses are repaired on the routed database, and the result is
-# finished again by the final stage under the name 7_eco.
+# finished again by the final stage under the name 7_eco. The stage is not
+# part of make final yet: its first run stopped in the router (DRT-1231).
 eco: $(BUILD)/7_eco.gds
 
 $(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
@@ -127,7 +132,7 @@ $(STAMPS)/eco_gds.stamp: $(BUILD)/7_eco.odb FORCE | $(STAMPS)
 $(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.stamp | $(LOGS)
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/7_eco.def $@ 2>&1 | tee $(LOGS)/7_gds.log
 
-$(BUILD)/reports/final.png: $(BUILD)/7_eco.odb flow/picture.tcl | $(LOGS)
+$(BUILD)/reports/final.png: $(BUILD)/$(FINAL_NAME).odb flow/picture.tcl | $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
 
 signoff: final
@@ -204,9 +209,5 @@ clean-flow:
 	rm -f $(BUILD)/reports/3_place_* $(BUILD)/reports/place_* $(BUILD)/reports/check_floorplan*
 
 FORCE:
-
-# The post-layout checks, the views and sign-off read the database after the
-# ECO.
-FINAL_NAME := 7_eco
 
 include $(sort $(wildcard make/*.mk))

@@ -34,11 +34,16 @@ foreach inst [$block getInsts] {
 }
 set before [llength [$block getInsts]]
 
+# A new buffer that abuts a register can take the last access point of the
+# register's pins, and the router then stops (DRT-1231). New cells keep one
+# site free on each side.
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }

@@ -1,6 +1,6 @@
 source flow/platform.tcl
 
-read_db $::env(BUILD)/7_eco.odb
+read_db $::env(BUILD)/$::env(FINAL_NAME).odb
 
 # LAYOUT PICTURE
 # Supply nets hide the cells, so they are left out of the picture.

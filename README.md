@@ -48,15 +48,17 @@ Closed: the specification and review table (doc/), the bit-exact reference
 model and its cases, the RTL at full size, frozen at b2b0574, the
 self-checking testbench, the Murphi model of the link reset rules, the
 two-copy link test, constraints for the `func`, `shift` and `capture` modes,
-and the whole flow to GDS with an ECO stage. Of sign-off's checks, 25 pass on
+and the whole flow to GDS. Of sign-off's checks, 25 pass on
 run 4, among them gatesim, equiv, crossings, power, IR drop, DRC and LVS. The
 project's own scan shift, four-state, target and flat timing checks pass on
 run 4.
 
 Open:
 
-- Hold: run 4 missed by 16.9 ps in the test modes and 3.0 ps at FF; the ECO
-  stage repairs them on the routed database.
+- Hold: run 4 missed by 16.9 ps in the test modes and 3.0 ps at FF. The flow
+  now repairs both before detailed routing, and the ECO stage repairs them on
+  a routed database. Its first run stopped in the router (DRT-1231), so it is
+  not yet part of `make final`.
 - Routing: six M4 spacing markers where a macro's lowest pin faces the macro
   abutted below. The floorplan now keeps a row between stacked macros; no
   routed database has it yet.
@@ -85,7 +87,8 @@ placement, the floorplan check and its failing case, and `signoff run
 | `make model` | the Murphi model of the halo link (needs rumur, Debian package `rumur`) |
 | `make cases` | writes `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the flow, stage by stage, into `build/sce` |
-| `make final` | fill, extraction and GDS, then the ECO stage and its final database `7_eco` |
+| `make final` | fill, extraction, the final database `6_final` and its GDS |
+| `make eco` | hold repair on the routed database, finished again as `7_eco` (not yet part of `make final`) |
 | `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin-order file in `build/sce/views` |
 | `make signoff` | the whole flow, the whole sign-off run, then the project's own checks |
 
