@@ -79,3 +79,23 @@ records below give the reports' own lines, the cause and the fix.
      - 6 (M4 spacing at stacked macros)
      - 15,400 with macros; 6,974 standard cells (sign-off)
      - 46,845 without taps (sign-off)
+   * - :doc:`run5`
+     - b2b0574
+     - stopped in the clock tree stage (EST-0104)
+     - -73.5 (placed)
+     - 
+     - not reached
+     - not reached
+     - not reached
+     - 
+     - 
+   * - :doc:`run6`
+     - b2b0574
+     - global route; detailed route stopped in its first pass
+     - -64.0 (placed), +3.3 (tree), -5.8 (global route)
+     - -0.024 (global route)
+     - +6.5 FF (global route)
+     - none
+     - not reached
+     - 15,703 with macros
+     - not counted
