@@ -22,7 +22,6 @@ estimate after the first round of nine trim buffers:
 
 Run 4 went through the same loop with five trim buffers. The same sequence of
 insert_buffer and estimate_parasitics on one leaf of this placement did not
-fail in a separate session, so the cause is not found. With two hours left
-for a second pass, the hold misses of run 4 were repaired by ECO on its
-routed database instead, and this rebuild is the first work of the next
-pass.
+fail in a separate session, so the cause is not found. The rebuild was
+started again as run 6 once the floorplan's growth had changed, and there
+the stage went through with two trim buffers.
