@@ -76,16 +76,7 @@ detailed_route \
   -droute_end_iter 10 \
   -verbose 1
 
-set drc_count 0
-if {[file exists $reports/6_1_eco_drc.rpt]} {
-  set stream [open $reports/6_1_eco_drc.rpt]
-  foreach line [split [read $stream] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_count
-    }
-  }
-  close $stream
-}
+set drc_count [count_route_markers $reports/6_1_eco_drc.rpt]
 lappend figures eco_drc_count $drc_count
 puts "eco: $drc_count violations after detailed route"
 

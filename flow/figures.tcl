@@ -176,3 +176,21 @@ proc write_timing_reports {prefix} {
     > ${prefix}_electrical.rpt
   report_clock_latency -clocks {clk fclk} -scenes slow > ${prefix}_latency.rpt
 }
+
+# ROUTER MARKERS
+
+# The router writes one violation per entry of its report, and no report when
+# it found none.
+proc count_route_markers {path} {
+  set count 0
+  if {[file exists $path]} {
+    set stream [open $path]
+    foreach line [split [read $stream] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $stream
+  }
+  return $count
+}

@@ -86,17 +86,7 @@ detailed_route \
   -droute_end_iter 10 \
   -verbose 1
 
-# The router writes one violation per entry of its report.
-set drc_count 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set stream [open $reports/5_route_drc.rpt]
-  foreach line [split [read $stream] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr drc_count
-    }
-  }
-  close $stream
-}
+set drc_count [count_route_markers $reports/5_route_drc.rpt]
 lappend figures drc_count $drc_count
 puts "route: $drc_count violations after detailed route"
 
