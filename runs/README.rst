@@ -99,3 +99,13 @@ records below give the reports' own lines, the cause and the fix.
      - not reached
      - 15,703 with macros
      - not counted
+   * - :doc:`eco1`
+     - b2b0574
+     - ECO on run 4's routed database; stopped in detailed route (DRT-1231)
+     - +19.8 (unchanged)
+     - 0
+     - -10.4 SS, -16.1 FF before repair; 70 hold buffers
+     - none
+     - 245 after the second pass
+     - not counted
+     - run 4's and 70 buffers

@@ -103,9 +103,34 @@ Own checks on the final netlist: the scan shift simulation passed (eight
 chains of 1,280, 1,281 and 80 flops, 9,044 flops), and the four-state run
 passed with no unknown control output after reset.
 
+Hand-off views
+--------------
+
+``make -o build/sce/6_final.odb -o build/sce/6_final.gds views check-views``
+wrote the LEF, the Liberty models at SS, TT and FF (one corner a session,
+from the SDC without its driving cell), the netlist, SPEF, SDC, GDS and the
+pin-order file. The LEF has all 1,083 signal pins on their edges and leaves
+M7 open over both feeder bands. The models miss their 10 ps agreement with
+the block's own timing at all three corners:
+
+.. code-block:: text
+
+   views ss: input hold    worst   +20.9 ps at in_data[139], 441 over 10 ps
+   views ss: input setup   worst  +215.9 ps at rst_n, 453 over 10 ps
+   views ss: output hold   worst  +228.6 ps at ahb_hrdata[1], 388 over 10 ps
+   views ss: output setup  worst    +6.7 ps at ahb_hreadyout, 0 over 10 ps
+
+write_timing_model times the block without the derates, so the setup and hold
+arcs carry no OCV, and it writes one clock-to-output value for early and late,
+which makes every output with paths of different length optimistic for hold.
+The reset ports' arcs also subtract the insertion delay that their maximum
+delay ignores. Until the models are mended the halo hold check between two
+copies is timed flat from the netlist and SPEF.
+
 What followed
 -------------
 
-The rebuild with the new floorplan and margins (run 5) stopped in the clock
-tree stage. The hold misses of this database were then repaired by the ECO
-stage (``flow/eco.tcl``), which its own record describes.
+The rebuild with the new floorplan and margins stopped in the clock tree
+stage (run 5), and reached global route as run 6. The ECO stage on this
+database stopped in the router twice (ECO 1). Run 4 therefore stays the
+signed-off database of this pass, with its misses in ``signoff/pending``.
