@@ -56,9 +56,10 @@ run 4.
 Open:
 
 - Hold: run 4 missed by 16.9 ps in the test modes and 3.0 ps at FF. The flow
-  now repairs both before detailed routing, and the ECO stage repairs them on
-  a routed database. Its first run stopped in the router (DRT-1231), so it is
-  not yet part of `make final`.
+  now repairs both before detailed routing (run 6 reached global route with
+  them repaired). The ECO stage closed them on run 4's routed database by
+  its own estimate, but both of its runs stopped in the router (DRT-1231), so
+  it is not yet part of `make final`.
 - Routing: six M4 spacing markers where a macro's lowest pin faces the macro
   abutted below. The floorplan now keeps a row between stacked macros; no
   routed database has it yet.
