@@ -21,7 +21,7 @@ commit b2b0574, the RTL freeze.
 |---|---|---|---|
 | compute clock, setup at SS | 941 ps, slack at least 0 | +19.8 ps (TT +142.9, FF +194.7) | run 4 sign-off, a8a28cb |
 | hold, every mode and corner | at least 0 | -16.9 ps (`rst_n` into its synchronizer in the test modes), -3.0 ps at FF in `func` | run 4 sign-off, a8a28cb |
-| fabric clock | 2.5 ns | met, +662 ps on the crossing bound | run 4, a8a28cb |
+| fabric clock | 2.5 ns at SS | +950 ps (crossing bound +662 ps) | run 4 sign-off, a8a28cb |
 | throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | run 4 sign-off (bench `test=workload`) |
 | placed cells | about 50,000 | 46,845 without taps, 51,140 with taps | run 4 sign-off, final database |
 | outline | 1:2 at 53% | 124.6 x 249.3 um, 51.3%; the frozen design needs 122.6 x 245.3 um | run 4, doc/plan.rst |
@@ -35,7 +35,7 @@ commit b2b0574, the RTL freeze.
 | routing | no violation | 6 M4 spacing markers at stacked macros | run 4 sign-off |
 | DRC, LVS | clean | pass (fakeram as black boxes) | run 4 sign-off |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1% and 97.1%; 30 of 30 and 20 of 20 | run 4 sign-off |
-| Liberty models | within 10 ps of the block at every port | up to 26 ps (input setup) and 229 ps (output hold) off at SS | run 4, `make check-views` |
+| Liberty models | within 10 ps of the block at every port | at SS about 26 ps off on input setup (216 ps on `rst_n`), up to 21 ps on input hold and 229 ps on output hold | run 4, `make check-views` |
 
 Run records are in [runs/](runs/README.rst).
 
