@@ -66,3 +66,23 @@ block's static drop of 3% per rail is measured from feed points where those
 straps cross the M7 pins; the chip's own drop above M8 adds to it. One third
 of the M7 tracks, in two vertical bands over the west and east macro columns,
 carry no metal of the block and are free for the chip's feeder buses.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database into
+``build/sce/views``: ``sce.lef``, ``sce_ss.lib``, ``sce_tt.lib`` and
+``sce_ff.lib``, ``sce.v``, ``sce.spef``, ``sce.sdc``, ``sce.gds`` and the
+pin-order file ``sce_pins.csv`` (pin, direction, edge, offset, layer, width).
+The LEF closes M1 to M6 over the whole block and leaves M7 open over the two
+feeder bands. The macros have one typical timing view, used at every corner.
+
+The Liberty models are not yet within 10 ps of the block's own timing
+(``make check-views``). write_timing_model leaves the derates out of the setup
+and hold arcs and writes one clock-to-output value for early and late, so
+the models are optimistic, most of all for hold at outputs with paths of
+different length (``ahb_hrdata``, ``out_valid``, ``in_ready``, the link
+valid and credit outputs). Until they are mended, time the halo links between
+two copies flat, from ``sce.v`` and ``sce.spef`` of each copy. ``sce.sdc``
+sources the sign-off command's helper for the mean clock arrival by its
+installed path.
