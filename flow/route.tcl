@@ -60,9 +60,10 @@ repair_timing -setup -verbose
 
 # Hold repair may use the RVT delay cells, as after the tree. Legalization
 # and extraction moved the scan hops between link FIFO entries by up to 8 ps
-# at FF after a repair to 5 ps, so the margin is 15 ps.
+# at FF after a repair to 5 ps, so the margin is 10 ps. A margin of 15 ps
+# cost 1,598 hold buffers.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 global_route -start_incremental
@@ -70,6 +71,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 check_placement -verbose
 global_connect
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and the library no diode cell,
+# so the repair finds nothing and warns (GRT-0246). The check after detailed
+# routing reports the same.
+repair_antennas
 
 estimate_parasitics -global_routing
 lappend figures {*}[slack_figures global_route_repair]
@@ -89,6 +96,7 @@ detailed_route \
 set drc_count [count_route_markers $reports/5_route_drc.rpt]
 lappend figures drc_count $drc_count
 puts "route: $drc_count violations after detailed route"
+lappend figures antenna_violations [check_antennas -report_file $reports/5_route_antenna.rpt]
 
 # FEEDER BAND CHECK
 

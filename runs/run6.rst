@@ -47,10 +47,9 @@ with two halo trim buffers.
 The 15 ps margin at global route cost 1,598 hold buffers, and the tree stage
 inserted five times as many as in run 4, which the new reset hold check does
 not explain; it touches two paths. Together they took utilization to 54%,
-over the 53% that the outline was sized for. Before the next pass the margin
-goes back toward 5 ps, since the ECO stage can take the last few
-picoseconds, and the tree stage's hold repair is to be compared path by path
-with run 4's.
+over the 53% that the outline was sized for. The margin is now 10 ps, 2 ps more
+than run 4 lost between repair and extraction, and the tree stage's hold
+repair is to be compared path by path with run 4's.
 
 The run was stopped 90% into the first pass of detailed routing (6,131
 violations at that point) to give the machine to the ECO on run 4's
