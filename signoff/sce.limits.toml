@@ -102,3 +102,7 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram_256x128 = 5.0 }
 figure = "column_cycles_per_pair"
 value = "bench_block_cycles * bench_columns / bench_block_pairs"
 max = 34
+
+[[goal]]
+figure = "die_area_um2"
+max = 30100
