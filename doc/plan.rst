@@ -398,10 +398,12 @@ The frozen design needs this outline at 53% utilization, 1:2:
      - 120.5 x 243.1 um
      - width sqrt(29,294 / 2)
    * - die, 1.08 um margin
-     - 122.6 x 245.3 um
+     - 122.634 x 245.268 um (30,078 um2)
      - width W from (W - 2.16)(2W - 2.16) = 29,294, on the 0.054 um grid
 
-The floorplan script sizes the core from the scan netlist's cell area. Run 4
-grew from 6,222 um2 after scan insertion to 6,974 um2 at the end, 12%, so the
-script now takes 12% of growth where it took 20%. Run 4's own outline, 124.6
-x 249.3 um, came out at 51.3%.
+The outline is fixed at this figure from the freeze on. The floorplan script
+sets it as a constant, the floorplan check holds the die to it, and the
+limits cap the die at 30,100 um2. Run 4's own outline, 124.6 x 249.3 um,
+came from the scan netlist's area with 20% of growth and ended at 51.3%.
+Between the scan netlist and the final database run 4 grew by 12%, from
+6,222 to 6,974 um2 of cells, which the 53% above already contains.

@@ -17,7 +17,16 @@ repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
 # SCAN FLOPS
 scan_swap_flops
 
-# CORE SIZE
+# OUTLINE
+# The outline is fixed at the RTL freeze: 122.634 x 245.268 um, 1:2, on the
+# 0.054 um site grid, the outline that the frozen design needs at 53%
+# utilization (doc/plan.rst derives it from run 4's areas). It no longer
+# follows the netlist. The cell area is printed against it for the record.
+set die_width 122.634
+set die_height 245.268
+set margin 1.08
+set row_height 0.27
+set tap_distance 25.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,32 +38,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Cell area is taken 12% above the scan netlist's, for the growth through
-# placement repair, port buffers, the clock tree and hold buffers, because the
-# 53% holds on the final database. Run 4 grew by 12.1% from 6,222 um2.
-set utilization 0.53
-set cell_growth 1.12
-set cell_area [expr {$cell_area * $cell_growth}]
-
-# Taps are counted before the rows exist: one every twice the tap distance in
-# each row, offset in alternate rows, plus an end cap at both ends of a row.
-set tap_distance 25.0
-set row_height 0.27
-set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / 2.0)}]
-set rows [expr {2.0 * $core_width / $row_height}]
-set taps [expr {$rows * ($core_width / (2.0 * $tap_distance) + 3.0)}]
-set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-
-# The outline is 1:2 and the core sits a margin inside it on every side, so
-# the die width W solves (W - 2m)(2W - 2m) = core area.
-set margin 1.08
-set die_width [expr {(6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0}]
-set die_width [expr {0.054 * round($die_width / 0.054)}]
-set die_height [expr {2.0 * $die_width}]
-puts "floorplan: cells with growth [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, outline [format %.3f $die_width] x [format %.3f $die_height] um"
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts "floorplan: scan netlist cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2, outline [format %.3f $die_width] x [format %.3f $die_height] um, [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% of the core before growth and taps"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

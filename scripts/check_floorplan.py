@@ -11,6 +11,8 @@ import odb
 # TARGETS
 ASPECT = 2.0
 UTILIZATION = 0.53
+DIE_UM = (122.634, 245.268)  # frozen at the RTL freeze, doc/plan.rst
+DIE_AREA_MAX_UM2 = 30100.0  # the die_area_um2 goal
 PLACED_UTILIZATION = (0.47, 0.54)  # clock tree and hold buffers still to come
 TAP_DISTANCE_UM = 30.0
 TAP_MASTER = "TAPCELL_ASAP7_75t_R"
@@ -84,6 +86,11 @@ def check_outline(block, results):
     problems = []
     if abs(ratio - ASPECT) > 0.005 * ASPECT:
         problems.append(f"height/width is {ratio:.4f}, not {ASPECT}")
+    size = (um(die.dx(), dbu), um(die.dy(), dbu))
+    if any(abs(got - want) > 0.0005 for got, want in zip(size, DIE_UM)):
+        problems.append(f"the die is {size[0]:.3f} x {size[1]:.3f} um, not the frozen {DIE_UM[0]} x {DIE_UM[1]} um")
+    if size[0] * size[1] > DIE_AREA_MAX_UM2:
+        problems.append(f"the die area {size[0] * size[1]:.0f} um2 exceeds {DIE_AREA_MAX_UM2} um2")
     if not (die.xMin() <= core.xMin() < core.xMax() <= die.xMax() and die.yMin() <= core.yMin() < core.yMax() <= die.yMax()):
         problems.append("the core is not inside the die")
     results.record("outline", problems, f"{um(die.dx(), dbu):.3f} x {um(die.dy(), dbu):.3f} um, ratio {ratio:.4f}")
@@ -449,14 +456,13 @@ def check_routing_layers(block, settings, limits, results):
 
 # FLOW SETTINGS
 def read_settings(flow):
-    settings = {"routing": [], "utilization": [], "tap_distance": [], "tap_master": [], "grid_pins": []}
+    settings = {"routing": [], "tap_distance": [], "tap_master": [], "grid_pins": []}
     files = sorted(Path(flow).glob("*.tcl"))
     for path in files:
         text = path.read_text()
         for match in re.finditer(r"set_routing_layers\s+(.*)", text):
             for kind, low, high in re.findall(r"-(signal|clock)\s+(\w+)-(\w+)", match.group(1)):
                 settings["routing"].append((kind, low, high))
-        settings["utilization"] += [float(value) for value in re.findall(r"^\s*set\s+utilization\s+([0-9.]+)", text, re.M)]
         settings["tap_distance"] += [float(value) for value in re.findall(r"^\s*set\s+tap_distance\s+([0-9.]+)", text, re.M)]
         settings["tap_master"] += re.findall(r"-tapcell_master\s+(\S+)", text)
         settings["grid_pins"] += re.findall(r"define_pdn_grid\b[^\n]*-pins\s+\{?([\w ]+)\}?", text)
@@ -467,8 +473,6 @@ def check_settings(settings, files, results):
     problems = []
     if not files:
         problems.append("no flow scripts found")
-    if settings["utilization"] != [UTILIZATION]:
-        problems.append(f"the floorplan sizes the core for {settings['utilization'] or 'no'} utilization, not {UTILIZATION}")
     # A well sees a tap every tap distance, from its two rows, so a distance
     # within the rule leaves every cell within half of it.
     if len(settings["tap_distance"]) != 1 or settings["tap_distance"][0] > TAP_DISTANCE_UM:

@@ -11,9 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan  # noqa: E402
 
 # TARGETS
-# The outline is sized for 53%. The band of 50 to 56% is this check's own
-# tolerance for the growth of the tree and repair buffers around that figure.
-UTILIZATION_PCT = (50.0, 56.0)
+# The outline is fixed for 53%. The final database holds 52 to 54%, the same
+# band as the floorplan check's at the final stage.
+UTILIZATION_PCT = (52.0, 54.0)
 INSERTION_PS = 350.0
 SKEW_PS = 80.0
 HALO_SPREAD_PS = 40.0

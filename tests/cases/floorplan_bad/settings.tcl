@@ -1,4 +1,3 @@
-set utilization 0.60
 set tap_distance 40.0
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 set_routing_layers -signal M1-M8 -clock M4-M8
