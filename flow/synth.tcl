@@ -26,15 +26,32 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # ELABORATION
-read_slang --threads 4 --top sce {*}[lsort [glob rtl/*.sv]]
+# The hierarchy stays until the flatten below, so that each register takes
+# its name from the module that holds it.
+read_slang --threads 4 --keep-hierarchy --top sce {*}[lsort [glob rtl/*.sv]]
 hierarchy -check -top sce
+
+# REGISTER ARRAYS
+# Unpacked arrays of registers become flip-flops here, one word at a time,
+# before the memory passes can merge words that are written together into one
+# wide word. Each flip-flop then carries its RTL name, word and bit, such as
+# u_core.u_array.products[2][14], where the merged form gave products[0][46].
+yosys proc
+yosys flatten
+opt_clean
+memory_collect
+memory_map
+opt_clean
 
 # GENERIC SYNTHESIS
 # Multipliers are Booth coded, and adders of 8 bits and more get their carry
 # network as kit cells here, out of ABC's reach. When any path misses ABC's
 # target, ABC relaxes every other path to that one, and it had rebuilt the
 # psum adder as a ripple chain.
-synth -flatten -top sce -noabc -booth -extra-map flow/lcu_map.v
+#
+# State machines keep the RTL's encoding and state register (-nofsm), so that
+# the sign-off comparison with the RTL pairs them by name.
+synth -flatten -top sce -noabc -nofsm -booth -extra-map flow/lcu_map.v
 opt -purge
 
 # FLIP-FLOPS
