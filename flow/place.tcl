@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/figures.tcl
 
 read_db $::env(BUILD)/2_floorplan.odb
 source flow/timing.tcl
@@ -12,7 +13,11 @@ global_placement -timing_driven -density 0.60
 # Seven chains run on clk and one on fclk (scan_in[7] to scan_out[7]). The
 # pattern finds synchronizer first stages, whose register names may carry an
 # escaped bit index and a _reg suffix.
-scan_stitch_chains {clk 7 fclk 1} {(^|\.)stage1(\\?\[[0-9]+\\?\])?(_reg)?($|\$)}
+set halo_registers {}
+foreach register [clock_port_registers halo_*] {
+  dict set halo_registers [[db_instance $register] getName] 1
+}
+scan_stitch_chains {clk 7 fclk 1} {(^|\.)stage1(\\?\[[0-9]+\\?\])?(_reg)?($|\$)} $halo_registers
 
 # ELECTRICAL REPAIR
 

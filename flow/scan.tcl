@@ -82,6 +82,31 @@ proc scan_clock_port {inst} {
   return ""
 }
 
+# The clock branch that a register hangs from before the tree is built: the
+# clock gate that drives it, the halo port register tree, or the root.
+proc scan_clock_branch {inst halo_registers} {
+  if {[dict exists $halo_registers [$inst getName]]} {
+    return halo
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[regexp {^ICGx} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
 # CHAIN STITCHING
 
 # Chains follow a serpentine through the placed registers: bands about two
@@ -98,6 +123,30 @@ proc scan_order {insts band} {
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Branches follow the same serpentine, each placed by its registers' centroid.
+proc scan_branch_order {branches band} {
+  set keyed {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $branch]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
@@ -152,7 +201,7 @@ proc scan_release_tie {net} {
   }
 }
 
-proc scan_stitch_chains {chain_counts first_stage_pattern} {
+proc scan_stitch_chains {chain_counts first_stage_pattern halo_registers} {
   set block [ord::get_db_block]
   set domains {}
   foreach inst [$block getInsts] {
@@ -175,7 +224,20 @@ proc scan_stitch_chains {chain_counts first_stage_pattern} {
     }
     set insts [dict get $domains $port]
     set band [expr {max(1, int(2.0 * sqrt($core_area / [llength $insts])))}]
-    set ordered [scan_order $insts $band]
+
+    # A hop between registers on different clock branches sees the skew
+    # between the branches, and run 6 needed over 1,400 hold buffers on such
+    # hops. Each branch's registers therefore follow each other in the
+    # chain, branch after branch, and only the joins cross branches.
+    set branches {}
+    foreach inst $insts {
+      dict lappend branches [scan_clock_branch $inst $halo_registers] $inst
+    }
+    set ordered {}
+    foreach branch [scan_branch_order $branches $band] {
+      lappend ordered {*}[scan_order [dict get $branches $branch] $band]
+    }
+    puts "scan: [dict size $branches] clock branches on $port"
     set total [llength $ordered]
 
     for {set i 0} {$i < $count} {incr i} {
