@@ -183,16 +183,22 @@ for {set pass 0} {$pass < 6} {incr pass} {
         set leaf [$iterm getInst]
       }
     }
+    # The buffer is made in the database rather than by insert_buffer, whose
+    # parasitics bookkeeping stopped the next estimate in runs 5 and 7
+    # (EST-0104).
     lassign [$leaf getLocation] x y
-    insert_buffer -buffer_cell [lindex $trim_cells 1] -net [[[$leaf findITerm A] getNet] getName] \
-      -load_pins [list "[$leaf getName]/A"] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_trim_[$leaf getName] -net_name clknet_trim_[$leaf getName]
-    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set trims $net [list [$iterm getInst] 1]
-      }
-    }
+    set input [$leaf findITerm A]
+    set upstream [$input getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trim_cells 1]] clkbuf_trim_[$leaf getName]]
+    set trimmed [odb::dbNet_create $block clknet_trim_[$leaf getName]]
+    $trimmed setSigType CLOCK
+    $input disconnect
+    $input connect $trimmed
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $trimmed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set trims $net [list $buffer 1]
     incr changed
   }
   if {!$changed} {
