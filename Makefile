@@ -7,9 +7,9 @@ NETLIST ?= $(BUILD)/1_synth.v
 SDC ?= constraints/sce_func.sdc
 THREADS ?= 4
 
-# The post-layout checks, the views and sign-off read this database. With the
-# ECO stage in the flow it becomes 7_eco.
-FINAL_NAME := 6_final
+# The post-layout checks, the views and sign-off read this database: the
+# routed and finished database after the ECO stage.
+FINAL_NAME := 7_eco
 export BUILD NETLIST SDC THREADS FINAL_NAME
 
 OPENROAD := openroad -no_splash -exit
@@ -88,7 +88,7 @@ $(STAMPS)/route.stamp: $(BUILD)/4_cts.odb FORCE | $(STAMPS)
 $(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-final: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
+final: $(BUILD)/7_eco.gds $(BUILD)/reports/final.png
 
 $(STAMPS)/final.stamp: $(BUILD)/5_route.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/5_route.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
@@ -109,16 +109,27 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets 
   flat-timing flat-timing-bad check-views check-views-bad
 
 # ECO
-# The last hold misses are repaired on the routed database, and the result is
-# finished again by the final stage under the name 7_eco. The stage is not
-# part of make final yet: its first run stopped in the router (DRT-1231).
+# The last hold misses are repaired on the routed and extracted database, and
+# the result is finished again by the final stage under the name 7_eco, which
+# the checks, the views and sign-off read. The router can stop on a pin
+# without an access point (DRT-1231) on a net next to the new buffers; the
+# stage then starts again from 6_final with that pin's net listed for
+# rerouting, up to four tries, and fails if a try names no new pin.
 eco: $(BUILD)/7_eco.gds
 
 $(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) flow/eco.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.stamp | $(LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log
+	: > $(BUILD)/eco_pins.txt
+	for try in 1 2 3 4; do \
+	  ECO_PINS=$(BUILD)/eco_pins.txt $(OPENROAD) flow/eco.tcl > $(LOGS)/6_1_eco_$$try.log 2>&1 && \
+	    { cp $(LOGS)/6_1_eco_$$try.log $(LOGS)/6_1_eco.log; exit 0; }; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(LOGS)/6_1_eco_$$try.log | awk '{print $$3}' | sort -u); \
+	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(BUILD)/eco_pins.txt) | grep . || true); \
+	  if [ -z "$$new" ]; then echo "eco: try $$try failed without a new DRT-1231 pin"; tail -5 $(LOGS)/6_1_eco_$$try.log; exit 1; fi; \
+	  echo "eco: try $$try stopped on $$new"; echo "$$new" >> $(BUILD)/eco_pins.txt; \
+	done; echo "eco: four tries failed"; exit 1
 
 $(STAMPS)/eco_final.stamp: $(BUILD)/6_1_eco.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/6_1_eco.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)

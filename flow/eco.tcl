@@ -60,6 +60,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pins that the router found without an access point in an earlier try of
+# this stage (DRT-1231) are listed in ECO_PINS, one a line. Their nets lose
+# their wires too and are routed again with the new buffers' nets.
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+  set file [open $::env(ECO_PINS)]
+  foreach pin [split [read $file] "\n"] {
+    set pin [string map {"\\" ""} [string trim $pin]]
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin from $::env(ECO_PINS) is not in the design"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      puts "eco: net [$net getName] of $pin is routed again"
+    }
+  }
+  close $file
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

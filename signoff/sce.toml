@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/sce/1_synth.v"
-odb = "build/sce/6_final.odb"
-gds = "build/sce/6_final.gds"
+odb = "build/sce/7_eco.odb"
+gds = "build/sce/7_eco.gds"
 
 # MODES
 [[mode]]
