@@ -55,7 +55,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/pdn.stamp | $(LOGS)
 place: $(BUILD)/3_place.odb
 
 $(STAMPS)/place.stamp: $(BUILD)/2_floorplan.odb FORCE | $(STAMPS)
-	$(STAMP) $@ $(BUILD)/2_floorplan.odb $(SDC) flow/place.tcl flow/timing.tcl flow/scan.tcl flow/platform.tcl
+	$(STAMP) $@ $(BUILD)/2_floorplan.odb $(SDC) flow/place.tcl flow/timing.tcl flow/scan.tcl flow/figures.tcl flow/platform.tcl
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.stamp | $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
