@@ -28,8 +28,8 @@ $(VIEWS)/sce.sdc: $(VIEW_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-# The timing models are written from a copy of the SDC without its driving
-# cell, which write_timing_model would count into every arc.
+# The timing models are timed from a copy of the SDC without its driving
+# cell, because the chip puts its own driver on every pin of the model.
 UNDRIVEN_SDC := $(BUILD)/sce_func_undriven.sdc
 $(UNDRIVEN_SDC): $(VIEW_SDC)
 	grep -q '^set_driving_cell ' $<
@@ -57,8 +57,9 @@ check-views: views
 	python3 scripts/check_views.py --views $(VIEWS) --netlist $(VIEWS)/sce.v --spef $(VIEWS)/sce.spef \
 	  --sdc $(VIEWS)/sce.sdc --out $(VIEW_CHECKS)/views --threads $(THREADS) 2>&1 | tee $(VIEW_CHECKS)/views.txt
 
-# The bad case shifts one clock-to-output arc of the SS model by 20 ps, drops
-# a pin from the abstract and closes a feeder band. Each listed failure must
+# The bad case delays the latest clock-to-output arc of one SS output and
+# advances the earliest arcs of another by 20 ps, drops a pin from the
+# abstract and closes a feeder band. Each listed failure must
 # be absent from the check on the views as built and present on the broken
 # copy. The views as built need not pass here.
 VIEWS_BAD := tests/cases/views_bad

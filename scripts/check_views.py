@@ -85,7 +85,7 @@ def time_side(side, corner, args, model, output):
     environment = dict(os.environ, CHECK_SIDE=side, CHECK_CORNER=corner, CHECK_SDC=str(args.sdc),
                        CHECK_NETLIST=str(args.netlist), CHECK_SPEF=str(args.spef),
                        CHECK_MODEL=str(model), CHECK_WRAPPER=str(args.out / "sce_wrapper.v"),
-                       CHECK_OUT=str(output), CHECK_NOMINAL="1" if args.nominal else "0")
+                       CHECK_OUT=str(output), CHECK_NOMINAL="0")
     log = args.out / f"{side}_{corner}.log"
     if output.exists():
         output.unlink()
@@ -349,7 +349,6 @@ def main():
     parser.add_argument("--block-from", type=Path, help="reuse the flat figures in this folder")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
-    parser.add_argument("--nominal", action="store_true", help="time both sides without the SDC's derates")
     args = parser.parse_args()
 
     results = Results()

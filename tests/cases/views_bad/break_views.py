@@ -4,34 +4,40 @@ import sys
 from pathlib import Path
 
 SHIFT_PS = 20.0
-SHIFTED_PORT = "halo_e_tx_data[5]"
+LATE_PORT = "halo_e_tx_data[5]"
+EARLY_PORT = "halo_w_tx_data[5]"
 DROPPED_PIN = "out_valid"
 BAND_LAYER = "M7"
 
 
-# CLOCK-TO-OUTPUT ARC SHIFTED
-def shift_arc(text):
-    start = text.find(f'pin("{SHIFTED_PORT}")')
-    if start < 0:
-        sys.exit(f"views bad case: the model has no pin {SHIFTED_PORT}")
-    end = text.find("\n    pin(", start + 1)
-    group = text[start:end]
-    arc = group.find("timing_type : rising_edge;")
-    if arc < 0:
-        sys.exit(f"views bad case: {SHIFTED_PORT} has no clock-to-output arc")
+# CLOCK-TO-OUTPUT ARCS SHIFTED
+# A pin's first clock-to-output group holds its latest rise and fall, and the
+# next two its earliest rise and earliest fall.
+def shift_arcs(text, port, groups, shift):
+    pin = re.search(rf'pin\s*\(\s*"{re.escape(port)}"\s*\)', text)
+    if pin is None:
+        sys.exit(f"views bad case: the model has no pin {port}")
+    following = re.compile(r"\n\s*pin\s*\(").search(text, pin.end())
+    end = following.start() if following else len(text)
+    starts = [match.start() for match in re.finditer(r"timing_type : rising_edge;", text[pin.end():end])]
+    if len(starts) != 3:
+        sys.exit(f"views bad case: {port} has {len(starts)} clock-to-output groups, not 3")
+    first = pin.end() + starts[groups[0]]
+    last = text.find("timing ()", pin.end() + starts[groups[-1]], end)
+    last = end if last < 0 else last
     count = 0
 
     def shifted(match):
         nonlocal count
         count += 1
-        values = [f"{float(value) + SHIFT_PS:.5f}" for value in match.group(2).split(",")]
-        return f'{match.group(1)}values("{",".join(values)}")'
+        values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + shift:.3f}", match.group(2))
+        return f"{match.group(1)}values ({values});"
 
-    doctored = re.sub(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*(?:index_1\("[^"]*"\);\s*)?)values\("([^"]*)"\)',
-                      shifted, group[arc:])
+    doctored = re.sub(r'((?:cell_rise|cell_fall)\s*\(\w+\)\s*\{\s*(?:index_\d\s*\("[^"]*"\);\s*)*)values\s*\(([^;]*)\);',
+                      shifted, text[first:last])
     if count != 2:
-        sys.exit(f"views bad case: found {count} delay tables on {SHIFTED_PORT}, not 2")
-    return text[:start] + group[:arc] + doctored + text[end:]
+        sys.exit(f"views bad case: found {count} delay tables on {port}, not 2")
+    return text[:first] + doctored + text[last:]
 
 
 # PIN DROPPED AND WEST BAND CLOSED
@@ -53,11 +59,12 @@ def main():
         sys.exit("usage: break_views.py GOOD_VIEWS BAD_VIEWS")
     good, bad = Path(sys.argv[1]), Path(sys.argv[2])
     bad.mkdir(parents=True, exist_ok=True)
-    (bad / "sce_ss.lib").write_text(shift_arc((good / "sce_ss.lib").read_text()))
+    model = shift_arcs((good / "sce_ss.lib").read_text(), LATE_PORT, [0], SHIFT_PS)
+    (bad / "sce_ss.lib").write_text(shift_arcs(model, EARLY_PORT, [1, 2], -SHIFT_PS))
     (bad / "sce.lef").write_text(break_abstract((good / "sce.lef").read_text()))
     shutil.copy(good / "sce_pins.csv", bad / "sce_pins.csv")
-    print(f"views bad case: {SHIFTED_PORT} clock-to-output +{SHIFT_PS:.0f} ps at SS, pin {DROPPED_PIN} dropped, "
-          f"west half of {BAND_LAYER} obstructed, in {bad}")
+    print(f"views bad case: latest clock-to-output of {LATE_PORT} +{SHIFT_PS:.0f} ps and earliest of {EARLY_PORT} "
+          f"-{SHIFT_PS:.0f} ps at SS, pin {DROPPED_PIN} dropped, west half of {BAND_LAYER} obstructed, in {bad}")
 
 
 if __name__ == "__main__":
