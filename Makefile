@@ -106,7 +106,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.stamp | $(LOGS)
 # post-layout checks and their bad inputs. Every step runs even after a
 # failure, and the target fails if any of them failed.
 OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets check-targets-bad \
-  flat-timing flat-timing-bad check-views check-views-bad
+  flat-timing flat-timing-bad check-views check-views-bad pair-timing pair-timing-bad
 
 # ECO
 # The last hold misses are repaired on the routed and extracted database, and

@@ -86,3 +86,242 @@ valid and credit outputs). Until they are mended, time the halo links between
 two copies flat, from ``sce.v`` and ``sce.spef`` of each copy. ``sce.sdc``
 sources the sign-off command's helper for the mean clock arrival by its
 installed path.
+
+Timing models
+-------------
+
+Each corner's model (``sce_ss.lib``, ``sce_tt.lib`` and ``sce_ff.lib``) is one
+cell ``sce`` whose arcs we take from the block's own timing at that corner:
+the final database, its SPEF and the functional SDC, in one OpenROAD session
+per corner. The SDC copy leaves out ``set_driving_cell``, because the chip
+puts its own driver on every pin. Port delays count from the ideal clock edge
+at the clock pin. Each corner takes about three minutes at four threads.
+
+The arcs are built so that the chip's timer, with its own 5% OCV and its own
+uncertainty, counts each part once:
+
+- A setup arc is the data delay from the pin plus the register's setup time,
+  less the clock insertion from the clock pin to that register. A hold arc is
+  the hold time plus the insertion, less the data delay. Both carry the
+  block's derates as its own timing applies them (late data and early clock
+  for setup, the reverse for hold, 10% on the SRAM arcs), because the chip's
+  timer does not derate timing checks.
+- Clock-to-output arcs start at the clock pin, so they contain the insertion
+  as well. The chip's timer derates them by its own 0.95 and 1.05, so we store
+  the block's derated arrivals divided by those factors. Each output has one
+  timing group with the latest rise and fall, and one each for the earliest
+  rise and the earliest fall. The timer takes the later arc for setup and the
+  earlier for hold.
+- No arc contains clock uncertainty. The chip applies its 28 ps for setup and
+  8 ps for hold once, at the top.
+- ``rst_n`` and ``frst_n`` have setup arcs only, and these leave out the
+  clock insertion, as their ``set_max_delay -ignore_clock_latency`` does. The
+  chip must bound them the same way.
+- The tables are indexed by the clock pin's transition (5 to 80 ps) and by
+  the data pin's transition (2 to 160 ps) or the output load (1 to 64 fF). An
+  input pin's capacitance is that of its whole net inside the block.
+- The clock pins carry the shortest and longest insertion delay without
+  derate, for the chip's clock tree synthesis. The timer does not use them.
+
+The SRAM macros have one typical Liberty view that serves every corner, so
+every arc whose path starts or ends at a macro is an estimate at SS and FF.
+
+``make check-views`` times every port of an empty wrapper around the model
+and of the flat block, both with the hand-off SDC (5% OCV, 28 ps and 8 ps of
+uncertainty, BUFx4 drivers and the port loads), and compares their slacks
+with a limit of 10 ps. On run 4's database the worst differences, model
+minus flat, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup (ps)
+     - Input hold (ps)
+     - Output setup (ps)
+     - Output hold (ps)
+   * - SS
+     - +7.7
+     - -6.4
+     - -6.0
+     - +7.1
+   * - TT
+     - +7.3
+     - -6.9
+     - -6.6
+     - +6.8
+   * - FF
+     - +6.3
+     - -6.3
+     - -5.9
+     - +5.8
+
+Nearly all of the difference is one offset on every ``clk`` port. The ``clk``
+net inside the block has 12.8 fF of wire between the pin and its two root
+buffers. On the flat block the driver sees that wire as a resistive net. On
+the model it sees the net's total capacitance as a lumped load, and the arcs
+add the wire's delay from an ideal source. With the SDC's BUFx4 the model's
+clock arrives about 7 ps late, so the model is optimistic by that much on
+input setup and output hold, and pessimistic on input hold and output setup.
+
+Two abutted copies
+------------------
+
+``make pair-timing`` times the halo links between two copies that abut in
+one row. It reads the views and the final database as they stand and builds
+neither. It writes a top ``sce_pair`` with ``u_west`` and ``u_east``, in
+which each east-edge halo pin of ``u_west`` drives or reads the west-edge pin
+of ``u_east`` at the same offset and on the same layer, with no wire between
+them. Data and valid join ``tx`` to ``rx`` and the credit joins ``rx`` to
+``tx``, in both directions. The pairing is taken from the port names and
+checked against the pin-order file. Both ``clk`` pins connect to the pair's
+one ``clk`` port. Every other port of each copy becomes a port of the pair,
+named with a ``west_`` or ``east_`` prefix.
+
+The pair is timed at SS, TT and FF, one corner in each OpenSTA session, in
+two ways:
+
+- From the models, with ``sce_ss.lib``, ``sce_tt.lib`` or ``sce_ff.lib`` of
+  the views for both copies.
+- Flat, with the final netlist and the cell and SRAM libraries of that
+  corner as the flow reads them, and the block's parasitics read once for
+  each instance with ``read_spef -path``. OpenSTA keeps one parasitic
+  network for each top-level net, so a net that leaves one copy and enters
+  the other would keep only the half read last. We therefore write the
+  joined networks of ``clk`` and of the 292 halo nets from both halves of the
+  block's SPEF, meeting at the abutted pins, and read them last. Coupling
+  capacitance goes to ground, as OpenSTA does with it by default. The session
+  stops if a joined net lacks its driver or a load. The nets that reach the
+  pair's own ports stay partly annotated, because OpenSTA does not tie an
+  instance's port node to a port of the pair, but no halo path uses them.
+
+Both ways use a 941 ps clock from an ideal driver, as the models assume, a
+clock propagated inside each copy, derates of 0.95 early and 1.05 late on
+cell and net delays (0.90 and 1.10 on the SRAM arcs of the flat copies, as in
+the block's SDC), functional mode, and an uncertainty of 28 ps for setup and
+8 ps for hold plus the skew allowed between copies.
+
+The halo budgets leave 75 ps for setup (941 − 28 − 443 − 395) and 35 ps for
+hold, since a sender holds its outputs 35 ps past its mean clock and a
+receiver needs nothing past its own. The chip's tree must therefore bring the
+``clk`` pins of neighboring copies within 35 ps of each other. The pair
+timing adds those 35 ps to the uncertainty of both checks, which covers either
+copy leading. The SDC's output hold of 35 ps was also meant to cover the
+derate on the receiver's insertion delay and the models' tolerance. The pair
+timing counts both of them directly, so the links must still meet hold with
+the full 35 ps of skew.
+
+The target fails if a link misses setup or hold at SS or FF from either the
+models or the flat pair, if the models and the flat pair differ by more than
+10 ps on any halo path at any corner, or if a session leaves no figures.
+TT is reported without a pass limit. ``build/sce/pair/pair_timing.txt``
+keeps the worst slack per link and check and, for every halo net, both
+slacks and the flat pair's start and end registers. Bits 143 to 140 of each
+data bus are tied to 0 by the sender and read by no register, so those
+eight nets have no timed path on either side.
+
+Results
+~~~~~~~
+
+These figures come from the reference run-4 database, an earlier database
+than the final one, and from the views built from it. Slacks are in ps with
+35 ps of skew. The difference is that of the halo path on which the models
+and the flat pair disagree most, models minus flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - link
+     - models
+     - flat
+     - largest difference
+   * - SS
+     - setup
+     - west to east
+     - 167.6
+     - 166.2
+     - +4.6
+   * - SS
+     - setup
+     - east to west
+     - 186.9
+     - 186.1
+     - +5.1
+   * - SS
+     - hold
+     - west to east
+     - 214.1
+     - 214.2
+     - −4.2
+   * - SS
+     - hold
+     - east to west
+     - 223.5
+     - 227.4
+     - −4.8
+   * - TT
+     - setup
+     - west to east
+     - 387.3
+     - 386.9
+     - +3.5
+   * - TT
+     - setup
+     - east to west
+     - 405.3
+     - 405.3
+     - +4.0
+   * - TT
+     - hold
+     - west to east
+     - 128.5
+     - 128.6
+     - −2.9
+   * - TT
+     - hold
+     - east to west
+     - 130.4
+     - 133.1
+     - −3.3
+   * - FF
+     - setup
+     - west to east
+     - 507.9
+     - 507.9
+     - +2.7
+   * - FF
+     - setup
+     - east to west
+     - 525.5
+     - 525.7
+     - +3.1
+   * - FF
+     - hold
+     - west to east
+     - 79.3
+     - 80.9
+     - −2.1
+   * - FF
+     - hold
+     - east to west
+     - 75.1
+     - 77.1
+     - −2.5
+
+Both links meet setup and hold at every corner, from the models and flat.
+The least margin is 75 ps, for hold from east to west at FF. The models agree
+with the flat pair within 5.1 ps on every timed halo path, so ``make
+pair-timing`` passes on this database.
+
+``make pair-timing-bad`` shortens every clock-to-output arc on the east edge
+of a copy of the FF model by 150 ps and times it against the last run's flat
+figures. It passes only if the check then reports a negative hold slack from
+the models on the west-to-east link at FF and a disagreement with the flat
+pair on that link's hold, neither of which the last run reported, and if a
+session given a model that does not exist leaves its figures missing and
+fails. On this database the broken model gives a hold slack of −63.2 ps and
+disagrees by up to 144.6 ps. ``make pair-timing`` takes about ten minutes at
+four threads, almost all of it in the three flat sessions of about 0.9 GB
+each.
