@@ -43,6 +43,12 @@ memory_collect
 memory_map
 opt_clean
 
+# REGISTER MERGING
+# Flip-flops are kept apart until mapping. opt_merge otherwise joins registers
+# with the same inputs, such as pins_open_q of both links, and the sign-off
+# comparison with the RTL then proves neither them nor the state they feed.
+setattr -set keep 1 t:$*dff*
+
 # GENERIC SYNTHESIS
 # Multipliers are Booth coded, and adders of 8 bits and more get their carry
 # network as kit cells here, out of ABC's reach. When any path misses ABC's
@@ -58,6 +64,8 @@ opt -purge
 # Each register is named after its RTL signal, with _reg added, before
 # mapping, so that later stages and the sign-off checks find it by that name.
 # DFFHQx4 has no scan twin, so it is never used.
+setattr -unset keep t:$*DFF*
+opt_clean
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 set seq_lib [lsearch -inline $cell_libs *SEQ_RVT*]
