@@ -93,12 +93,16 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/6_1_eco_drc.rpt \
-  -droute_end_iter 10 \
-  -verbose 1
-
-set drc_count [count_route_markers $reports/6_1_eco_drc.rpt]
+# With nothing to repair the routed database passes through unchanged.
+if {[dict size $touched]} {
+  detailed_route \
+    -output_drc $reports/6_1_eco_drc.rpt \
+    -droute_end_iter 10 \
+    -verbose 1
+  set drc_count [count_route_markers $reports/6_1_eco_drc.rpt]
+} else {
+  set drc_count 0
+}
 lappend figures eco_drc_count $drc_count
 puts "eco: $drc_count violations after detailed route"
 
