@@ -18,10 +18,10 @@ foreach scene [get_scenes *] {
 }
 set figures [slack_figures eco_start]
 
-# HOLD REPAIR
-# The last hold misses are fixed on the routed database. Every cell that is
-# already placed is locked, so that only the new buffers move, and the nets
-# that gain a buffer are routed again. Nothing else is rerouted.
+# LOCKED PLACEMENT
+# The last misses are fixed on the routed database. Every cell that is
+# already placed is locked, so that only new buffers move, and only the nets
+# that change are routed again.
 remove_fillers
 set placed {}
 set existing {}
@@ -33,11 +33,99 @@ foreach inst [$block getInsts] {
   }
 }
 set before [llength [$block getInsts]]
+global_route -start_incremental
 
+# SETUP RECOVERY
+# Hold buffers placed against the skew seen before routing can outlast it.
+# In run 7 in_data[66] missed setup at SS by 10.5 ps through three delay
+# cells while it kept 75 ps of hold slack at FF. On each setup miss at SS,
+# one hold buffer whose delay both corners can spare, with 10 ps of hold
+# left, is taken out. Paths are copied out of the timer before the hold
+# queries, which reuse its path storage.
+set recovery_margin 10.0
+set recovered_nets {}
+set misses {}
+foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend misses [get_full_name [get_property $path endpoint]] $pins
+}
+
+proc hold_spare {pin_name} {
+  set spare 1e9
+  foreach scene {slow fast} {
+    set hold [lindex [find_timing_paths -path_delay min -through [get_pins $pin_name] -scenes $scene] 0]
+    set slack [get_property $hold slack]
+    set arrivals {}
+    foreach point [get_property $hold points] {
+      lappend arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set delay ""
+    foreach {name arrival} $arrivals {
+      if {$name eq $pin_name && [info exists previous]} {
+        set delay [expr {$arrival - $previous}]
+      }
+      set previous $arrival
+    }
+    if {$delay eq ""} {
+      return -1
+    }
+    set spare [expr {min($spare, $slack - $delay)}]
+  }
+  return $spare
+}
+
+set removed {}
+foreach {endpoint pins} $misses {
+  foreach name $pins {
+    if {![regexp {^(hold[0-9]+)/Y$} $name -> buffer] || $buffer in $removed} {
+      continue
+    }
+
+    # remove_buffers keeps a buffer that touches a port net.
+    set on_port 0
+    foreach iterm [[$block findInst $buffer] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]]} {
+        set on_port 1
+      }
+    }
+    if {$on_port} {
+      continue
+    }
+    set spare [hold_spare $name]
+    if {$spare >= $recovery_margin} {
+      puts "eco: $buffer leaves the path to $endpoint, [format %.1f $spare] ps of hold left"
+      lappend removed $buffer
+      break
+    }
+  }
+}
+# remove_buffers leaves these delay cells in place, so each one is taken out
+# in the database: its loads move to its input net, whose wires are routed
+# again.
+foreach buffer $removed {
+  set inst [$block findInst $buffer]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  lappend recovered_nets [$input_net getName]
+}
+puts "eco: [llength $removed] hold buffers removed for setup"
+
+# HOLD REPAIR
 # A new buffer that abuts a register can take the last access point of the
 # register's pins, and the router then stops (DRT-1231). New cells keep one
 # site free on each side.
-global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 4 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
@@ -60,6 +148,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $recovered_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+
 # Pins that the router found without an access point in an earlier try of
 # this stage (DRT-1231) are listed in ECO_PINS, one a line. Their nets lose
 # their wires too and are routed again with the new buffers' nets.
