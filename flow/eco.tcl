@@ -122,6 +122,12 @@ foreach buffer $removed {
 }
 puts "eco: [llength $removed] hold buffers removed for setup"
 
+# THRESHOLD SWAPS
+# Setup misses that no hold buffer causes are repaired by threshold swaps
+# alone. The flavours share their footprints and pins, so the swapped cells
+# keep their places and wires.
+repair_timing -setup -sequence vt_swap -verbose
+
 # HOLD REPAIR
 # A new buffer that abuts a register can take the last access point of the
 # register's pins, and the router then stops (DRT-1231). New cells keep one
