@@ -3,6 +3,15 @@ source flow/corners.tcl
 source flow/figures.tcl
 
 read_db $::env(BUILD)/6_final.odb
+
+# PARASITICS OF THE ROUTED WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. With the SDC read first, run 7's ECO
+# picked it on estimated wires, 14 ps before the extracted mean that
+# sign-off picks, and read its stream inputs that much too optimistic.
+foreach scene [get_scenes *] {
+  read_spef -corner $scene $::env(BUILD)/6_final.spef
+}
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_wire_rc -clock -layer M5
@@ -11,11 +20,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
-
-# PARASITICS OF THE ROUTED WIRES
-foreach scene [get_scenes *] {
-  read_spef -corner $scene $::env(BUILD)/6_final.spef
-}
 set figures [slack_figures eco_start]
 
 # LOCKED PLACEMENT
@@ -38,14 +42,14 @@ global_route -start_incremental
 # SETUP RECOVERY
 # Hold buffers placed against the skew seen before routing can outlast it.
 # In run 7 in_data[66] missed setup at SS by 10.5 ps through three delay
-# cells while it kept 75 ps of hold slack at FF. On each setup miss at SS,
-# one hold buffer whose delay both corners can spare, with 10 ps of hold
-# left, is taken out. Paths are copied out of the timer before the hold
+# cells while it kept 75 ps of hold slack at FF. On each path with less than
+# 10 ps of setup slack at SS, one hold buffer whose delay both corners can
+# spare, with 10 ps of hold left, is taken out. Paths are copied out of the timer before the hold
 # queries, which reuse its path storage.
 set recovery_margin 10.0
 set recovered_nets {}
 set misses {}
-foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max $recovery_margin] {
   set pins {}
   foreach point [get_property $path points] {
     lappend pins [get_full_name [get_property $point pin]]
@@ -126,7 +130,7 @@ puts "eco: [llength $removed] hold buffers removed for setup"
 # Setup misses that no hold buffer causes are repaired by threshold swaps
 # alone. The flavours share their footprints and pins, so the swapped cells
 # keep their places and wires.
-repair_timing -setup -sequence vt_swap -verbose
+repair_timing -setup -sequence vt_swap -setup_margin 10 -verbose
 
 # HOLD REPAIR
 # A new buffer that abuts a register can take the last access point of the
