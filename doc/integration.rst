@@ -25,11 +25,96 @@ of an absent side still sends its link init after every reset.
 Clocks and resets
 -----------------
 
-``clk`` enters at mid-south. All copies of a row must be clocked from one
-balanced tree, because the halo paths count on the sender's and the receiver's
-clocks arriving together. The block's own tree balances its halo flops to
-within 40 ps; the chip's tree must keep the copies' ``clk`` pins within the
-skew that the halo budgets leave. ``fclk`` is unrelated to ``clk``.
+``clk`` enters at the middle of the south edge, and ``fclk`` beside it in
+the south band. All copies of a row must be clocked from one balanced tree,
+because the halo paths count on the sender's and the receiver's clocks
+arriving together. The block's own tree balances its halo flops to within
+40 ps, and the chip's tree must keep the copies' ``clk`` pins within 35 ps of
+each other, the hold margin that the halo budgets leave (see Two abutted
+copies). ``fclk`` is unrelated to ``clk``.
+
+The insertion delay of ``clk`` from the pin to the registers is given below
+for the final database. The chip's tree balances the block's ``clk`` pin
+against its own registers with the mean figure. The models carry the
+shortest and longest figure on their clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion (ps)
+     - longest (ps)
+     - skew (ps)
+   * - SS
+     - INSERTION_SS_MEAN
+     - INSERTION_SS_MAX
+     - SKEW_SS
+   * - FF
+     - INSERTION_FF_MEAN
+     - INSERTION_FF_MAX
+     - SKEW_FF
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, so
+both sides of a port see the same reference. The outside of the block owns
+the external delay, and the block owns the rest of the period less 28 ps of
+uncertainty. Minimum delays are the hold requirements that the outside must
+meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, max (ps)
+     - inside (ps)
+     - outside, min (ps)
+   * - ``in_data``, ``in_valid``, ``in_last`` (inputs)
+     - ``clk``
+     - 470
+     - 443
+     - 0
+   * - ``in_ready`` (output)
+     - ``clk``
+     - 423
+     - 490
+     - 0
+   * - ``out_data``, ``out_valid``, ``out_last`` (outputs)
+     - ``clk``
+     - 470
+     - 443
+     - 0
+   * - ``out_ready`` (input)
+     - ``clk``
+     - 423
+     - 490
+     - 0
+   * - halo ``rx_data``, ``rx_valid``, ``tx_credit`` (inputs)
+     - ``clk``
+     - 518
+     - 395
+     - 0
+   * - halo ``tx_data``, ``tx_valid``, ``rx_credit`` (outputs)
+     - ``clk``
+     - 470
+     - 443
+     - -35 (held 35 ps past the clock)
+   * - AHB-Lite inputs and outputs
+     - ``fclk``
+     - 1000
+     - 1472
+     - 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``clk`` (chains 0 to 6), ``fclk`` (chain 7)
+     - 30% of the period
+     - the rest
+     - 0
+
+On the halo links the sender's output budget and the receiver's input
+budget together fill the period, since the abutted pins have no wire between
+them.
 
 ``rst_n`` and ``frst_n`` may be asserted at any time and must stay low for at
 least four cycles of their clock. A reset of ``clk`` alone loses the blocks
@@ -60,12 +145,36 @@ copies of a row receive the same block numbers in the same order.
 Power and metal
 ---------------
 
-The block's supply pins are its M7 straps outside the two feeder bands. The
-chip's M8 straps are assumed at a pitch of 50 um across the block, and the
-block's static drop of 3% per rail is measured from feed points where those
-straps cross the M7 pins; the chip's own drop above M8 adds to it. One third
-of the M7 tracks, in two vertical bands over the west and east macro columns,
-carry no metal of the block and are free for the chip's feeder buses.
+The block's supply pins are its M7 straps (0.544 um wide at a 10.8 um
+pitch) outside the two feeder bands. The block has no metal on M8 or M9.
+The chip ties its M8 straps to these pins wherever they cross, at any pitch
+up to 50 um, and carries M9 above them.
+
+The block's static drop (limit 3% per rail) is sign-off's figure with each
+rail fed along the whole length of its M7 pins, on the workload's power. The
+SRAM macros have no power model and are counted at 3 mW for each 256x64 and
+5 mW for each 256x128 macro, so the figure is an estimate. The chip's own
+drop from its bumps down to M7 adds to it.
+
+One third of the M7 tracks, in two vertical bands over the west and east
+macro columns, carry no metal of the block and are free for the chip's
+feeder buses.
+
+Scan and test modes
+-------------------
+
+Every register is a scan flop. Seven chains run on ``clk`` (``scan_in[0]`` to
+``scan_in[6]``) and one on ``fclk`` (``scan_in[7]``), each from ``scan_in[i]``
+to ``scan_out[i]``. The chains take the registers of one clock branch in a
+row and never end on a synchronizer's first stage. The scan flops have only
+an inverting output, so every register inverts what it passes on, and a
+chain of odd length delivers its pattern inverted at ``scan_out``. The
+tester takes the chain lengths and order from the final netlist.
+
+``test_mode`` selects the shift and capture modes, in which both clocks come
+from the tester at 10 ns and the internal resets come straight from
+``rst_n`` and ``frst_n``. ``scan_en`` shifts and holds every clock gate open.
+In functional operation both are 0.
 
 Hand-off views
 --------------
@@ -77,15 +186,19 @@ pin-order file ``sce_pins.csv`` (pin, direction, edge, offset, layer, width).
 The LEF closes M1 to M6 over the whole block and leaves M7 open over the two
 feeder bands. The macros have one typical timing view, used at every corner.
 
-The Liberty models are not yet within 10 ps of the block's own timing
-(``make check-views``). write_timing_model leaves the derates out of the setup
-and hold arcs and writes one clock-to-output value for early and late, so
-the models are optimistic, most of all for hold at outputs with paths of
-different length (``ahb_hrdata``, ``out_valid``, ``in_ready``, the link
-valid and credit outputs). Until they are mended, time the halo links between
-two copies flat, from ``sce.v`` and ``sce.spef`` of each copy. ``sce.sdc``
+The Liberty models agree with the block's own timing within 10 ps at every
+port at SS, TT and FF (``make check-views``, see Timing models). ``sce.sdc``
 sources the sign-off command's helper for the mean clock arrival by its
 installed path.
+
+What the views leave out:
+
+- The models time the functional mode only. Scan shift and capture are timed
+  inside the block at the tester's 10 ns.
+- Crosstalk and noise are not modelled, in the models or in the block's own
+  timing.
+- The SRAM macros have a typical timing view only, and no power or layout
+  view beyond their LEF abstract, so figures that rest on them are estimates.
 
 Timing models
 -------------

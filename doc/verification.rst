@@ -163,7 +163,7 @@ only if the check then fails with the listed failures.
        is high
    * - ``check-targets``
      - final database and parasitics
-     - utilization 50% to 56%, ``clk`` insertion at most 350 ps, skew within
+     - utilization 52% to 54%, ``clk`` insertion at most 350 ps, skew within
        80 ps and halo registers within 40 ps at SS, SLVT at most 35% of
        cells, pin sides and halo offsets, every M7 track in both feeder bands
        free and at least a third of all M7 tracks free
@@ -174,6 +174,11 @@ only if the check then fails with the listed failures.
      - Liberty views
      - each corner's model against the block's own timing, port by port,
        within 10 ps
+   * - ``pair-timing``
+     - Liberty views, final netlist and parasitics
+     - two abutted copies, both halo links, setup and hold at SS and FF (TT
+       reported), from the models and flat, which must agree within 10 ps on
+       every halo path
 
 The scan and four-state runs have no cell delays, so shift timing is left to
 sign-off's ``shift`` mode. With idle inputs the four-state run never raises
