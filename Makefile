@@ -148,7 +148,7 @@ $(BUILD)/reports/final.png: $(BUILD)/$(FINAL_NAME).odb flow/picture.tcl | $(LOGS
 
 signoff: final
 	failed=""; \
-	signoff run signoff/sce.toml -j $(THREADS) || failed="signoff"; \
+	signoff run signoff/sce.toml -j $(THREADS) --record || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
