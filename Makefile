@@ -131,11 +131,18 @@ $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.stamp | $(LOGS)
 	  echo "eco: try $$try stopped on $$new"; echo "$$new" >> $(BUILD)/eco_pins.txt; \
 	done; echo "eco: four tries failed"; exit 1
 
-$(STAMPS)/eco_final.stamp: $(BUILD)/6_1_eco.odb FORCE | $(STAMPS)
-	$(STAMP) $@ $(BUILD)/6_1_eco.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
+$(STAMPS)/eco_def.stamp: $(BUILD)/6_1_eco.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/6_1_eco.odb flow/eco_def.tcl flow/platform.tcl
+
+$(BUILD)/6_2_eco.odb: $(STAMPS)/eco_def.stamp | $(LOGS)
+	ECO_DEF_STEP=write $(OPENROAD) flow/eco_def.tcl 2>&1 | tee $(LOGS)/6_2_eco_def.log
+	ECO_DEF_STEP=read $(OPENROAD) flow/eco_def.tcl 2>&1 | tee -a $(LOGS)/6_2_eco_def.log
+
+$(STAMPS)/eco_final.stamp: $(BUILD)/6_2_eco.odb FORCE | $(STAMPS)
+	$(STAMP) $@ $(BUILD)/6_2_eco.odb $(SDC) flow/final.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/7_eco.odb: $(STAMPS)/eco_final.stamp | $(LOGS)
-	FINAL_SOURCE=6_1_eco FINAL_RESULT=7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	FINAL_SOURCE=6_2_eco FINAL_RESULT=7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 $(STAMPS)/eco_gds.stamp: $(BUILD)/7_eco.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/7_eco.def scripts/stream_gds.py
