@@ -9,5 +9,11 @@ if {$::env(ECO_DEF_STEP) eq "write"} {
   write_def $::env(BUILD)/6_1_eco.def
 } else {
   read_def $::env(BUILD)/6_1_eco.def
+
+  # The DEF carries no global connection rules, which the final stage needs
+  # to tie the fill cells' supply pins.
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
   write_db $::env(BUILD)/6_2_eco.odb
 }
