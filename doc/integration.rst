@@ -34,7 +34,7 @@ each other, the hold margin that the halo budgets leave (see Two abutted
 copies). ``fclk`` is unrelated to ``clk``.
 
 The insertion delay of ``clk`` from the pin to the registers is given below
-for the final database. The chip's tree balances the block's ``clk`` pin
+for run 8's extracted database. The chip's tree balances the block's ``clk`` pin
 against its own registers with the mean figure. The models carry the
 shortest and longest figure on their clock pins.
 
@@ -46,13 +46,13 @@ shortest and longest figure on their clock pins.
      - longest (ps)
      - skew (ps)
    * - SS
-     - INSERTION_SS_MEAN
-     - INSERTION_SS_MAX
-     - SKEW_SS
+     - 260
+     - 299
+     - 65
    * - FF
-     - INSERTION_FF_MEAN
-     - INSERTION_FF_MAX
-     - SKEW_FF
+     - 171
+     - 212
+     - 60
 
 Port budgets
 ------------
@@ -242,8 +242,8 @@ every arc whose path starts or ends at a macro is an estimate at SS and FF.
 ``make check-views`` times every port of an empty wrapper around the model
 and of the flat block, both with the hand-off SDC (5% OCV, 28 ps and 8 ps of
 uncertainty, BUFx4 drivers and the port loads), and compares their slacks
-with a limit of 10 ps. On run 4's database the worst differences, model
-minus flat, are:
+with a limit of 10 ps. On run 8's final database the worst differences,
+model minus flat, are:
 
 .. list-table::
    :header-rows: 1
@@ -254,20 +254,20 @@ minus flat, are:
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +7.7
-     - -6.4
-     - -6.0
-     - +7.1
+     - +9.3
+     - -8.2
+     - -7.8
+     - +8.7
    * - TT
-     - +7.3
-     - -6.9
-     - -6.6
-     - +6.8
+     - +8.4
+     - -8.2
+     - -7.6
+     - +7.9
    * - FF
-     - +6.3
-     - -6.3
-     - -5.9
-     - +5.8
+     - +7.2
+     - -7.3
+     - -6.9
+     - +6.7
 
 Nearly all of the difference is one offset on every ``clk`` port. The ``clk``
 net inside the block has 12.8 fF of wire between the pin and its two root
@@ -276,6 +276,8 @@ the model it sees the net's total capacitance as a lumped load, and the arcs
 add the wire's delay from an ideal source. With the SDC's BUFx4 the model's
 clock arrives about 7 ps late, so the model is optimistic by that much on
 input setup and output hold, and pessimistic on input hold and output setup.
+At SS this leaves 0.7 ps of the 10 ps on input setup, so a chip that drives
+``clk`` with a weaker cell than BUFx4 should check the offset again.
 
 Two abutted copies
 ------------------
@@ -336,10 +338,9 @@ eight nets have no timed path on either side.
 Results
 ~~~~~~~
 
-These figures come from the reference run-4 database, an earlier database
-than the final one, and from the views built from it. Slacks are in ps with
-35 ps of skew. The difference is that of the halo path on which the models
-and the flat pair disagree most, models minus flat.
+These figures come from run 8's final database and its views. Slacks are in
+ps with 35 ps of skew between the copies, and the difference is that of the
+path with the largest disagreement, model minus flat.
 
 .. list-table::
    :header-rows: 1
@@ -353,80 +354,79 @@ and the flat pair disagree most, models minus flat.
    * - SS
      - setup
      - west to east
-     - 167.6
-     - 166.2
-     - +4.6
+     - 186.7
+     - 184.3
+     - +5.8
    * - SS
      - setup
      - east to west
-     - 186.9
-     - 186.1
-     - +5.1
+     - 206.8
+     - 204.7
+     - +7.6
    * - SS
      - hold
      - west to east
-     - 214.1
-     - 214.2
-     - −4.2
+     - 220.8
+     - 221.6
+     - -5.5
    * - SS
      - hold
      - east to west
-     - 223.5
-     - 227.4
-     - −4.8
+     - 232.6
+     - 236.8
+     - -7.7
    * - TT
      - setup
      - west to east
-     - 387.3
-     - 386.9
-     - +3.5
+     - 391.0
+     - 389.2
+     - +4.5
    * - TT
      - setup
      - east to west
-     - 405.3
-     - 405.3
-     - +4.0
+     - 414.4
+     - 412.9
+     - +6.0
    * - TT
      - hold
      - west to east
-     - 128.5
-     - 128.6
-     - −2.9
+     - 126.8
+     - 128.2
+     - -3.8
    * - TT
      - hold
      - east to west
-     - 130.4
-     - 133.1
-     - −3.3
+     - 139.8
+     - 142.6
+     - -5.4
    * - FF
      - setup
      - west to east
-     - 507.9
-     - 507.9
-     - +2.7
+     - 504.2
+     - 502.9
+     - +3.6
    * - FF
      - setup
      - east to west
-     - 525.5
-     - 525.7
-     - +3.1
+     - 529.2
+     - 528.2
+     - +4.9
    * - FF
      - hold
      - west to east
-     - 79.3
-     - 80.9
-     - −2.1
+     - 72.8
+     - 73.8
+     - -2.9
    * - FF
      - hold
      - east to west
-     - 75.1
-     - 77.1
-     - −2.5
+     - 85.6
+     - 87.7
+     - -4.2
 
-Both links meet setup and hold at every corner, from the models and flat.
-The least margin is 75 ps, for hold from east to west at FF. The models agree
-with the flat pair within 5.1 ps on every timed halo path, so ``make
-pair-timing`` passes on this database.
+Both links meet setup and hold at every corner, from the models and flat,
+with at least 72 ps to spare (FF hold, west to east), and the models agree
+with the flat pair within 7.7 ps on every timed halo path.
 
 ``make pair-timing-bad`` shortens every clock-to-output arc on the east edge
 of a copy of the FF model by 150 ps and times it against the last run's flat
@@ -434,7 +434,7 @@ figures. It passes only if the check then reports a negative hold slack from
 the models on the west-to-east link at FF and a disagreement with the flat
 pair on that link's hold, neither of which the last run reported, and if a
 session given a model that does not exist leaves its figures missing and
-fails. On this database the broken model gives a hold slack of −63.2 ps and
-disagrees by up to 144.6 ps. ``make pair-timing`` takes about ten minutes at
+fails. On run 4's database the broken model gave a hold slack of −63.2 ps and
+disagreed by up to 144.6 ps. ``make pair-timing`` takes about ten minutes at
 four threads, almost all of it in the three flat sessions of about 0.9 GB
 each.

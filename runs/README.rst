@@ -133,3 +133,14 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 0
      - 15,371 with macros
      - 52.5% final
+   * - :doc:`run8`
+     - b2b0574
+     - GDS, ECO and a whole sign-off run (``make signoff`` in a clean checkout)
+     - -82.1 (placed), +2.5 (tree), -16.2 (global route), -19.1 (extracted), +13.4 (after the ECO; sign-off +11.5)
+     - 0 (sign-off)
+     - +4.1 (sign-off, every mode)
+     - 1,604 tree stage, 399 global route, 13 taken out and 8 added by the ECO
+     - none
+     - 0
+     - 15,402 with macros; 6,975 standard cells
+     - 52.6% final

@@ -7,68 +7,78 @@ channels to 16 INT32 output channels, and trades the x faces of its block with
 its east and west neighbors over two halo links. Sixteen copies sit on the
 chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
-columns, and is not signed off yet.
+columns on a 122.634 x 245.268 um outline.
 
-<img src="runs/run4_final.png" width="160" alt="routed sce, run 4">
+<img src="runs/run8_final.png" width="160" alt="final layout of sce, run 8">
+
+**Release 1.0**, tagged `v1.0`, is built from commit 1a37b55: `make signoff`
+ran to the end in a clean checkout of that commit and gave the figures below.
+The tagged commit carries the same RTL, flow, constraints and checks, and adds
+documents, run records and `signoff/pending` only. **Release 1.0 is not signed
+off.** Sign-off passed 26 of its 27 applicable checks and failed one, the
+clock slew at one register (the open row below). Every project check passed.
 
 ## Targets and results
 
-Sign-off figures come from `signoff run signoff/sce.toml` on the final
-database of the run named. Run 4 is the first pass to GDS, on the RTL of
-commit b2b0574, the RTL freeze.
+The figures come from run 8, `make signoff` in a clean checkout of commit
+1a37b55: the flow from synthesis to the ECO stage's database `7_eco`, then
+`signoff run signoff/sce.toml --record` (recorded in `runs/signoff.csv`) and
+the project's own checks. The RTL has been frozen since b2b0574.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup at SS | 941 ps, slack at least 0 | +19.8 ps (TT +142.9, FF +194.7) | run 4 sign-off, a8a28cb |
-| hold, every mode and corner | at least 0 | -16.9 ps (`rst_n` into its synchronizer in the test modes), -3.0 ps at FF in `func` | run 4 sign-off, a8a28cb |
-| fabric clock | 2.5 ns at SS | +950 ps (crossing bound +662 ps) | run 4 sign-off, a8a28cb |
-| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | run 4 sign-off (bench `test=workload`) |
-| placed cells | about 50,000 | 46,845 without taps, 51,140 with taps | run 4 sign-off, final database |
-| outline | 1:2 at 53% | 124.6 x 249.3 um, 51.3%; the frozen design needs 122.6 x 245.3 um | run 4, doc/plan.rst |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 269 ps, 47 ps, 19.6 ps | run 4, `make check-targets` |
-| SLVT share | at most 35% of cells | 5.3% | run 4, `make check-targets` |
-| M7 feeder bands | one third of the tracks free | both bands clear, 84% of M7 tracks free | run 4, `make check-targets` |
-| pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | run 4, `make check-targets` |
-| full scan | every flop in a chain | 9,044 flops in 7 chains on `clk` and 1 on `fclk`; shift simulation passes | run 4, `make scan-shift` |
-| static IR drop | within 3% per rail | 2.25% | run 4 sign-off (estimate: fakeram power from the specification) |
-| power | not bounded | 77.3 mW on the workload | run 4 sign-off |
-| routing | no violation | 6 M4 spacing markers at stacked macros | run 4 sign-off |
-| DRC, LVS | clean | pass (fakeram as black boxes) | run 4 sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1% and 97.1%; 30 of 30 and 20 of 20 | run 4 sign-off |
-| Liberty models | within 10 ps of the block at every port | at SS about 26 ps off on input setup (216 ps on `rst_n`), up to 21 ps on input hold and 229 ps on output hold | run 4, `make check-views` |
+| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +11.5 ps worst of all modes and corners | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +4.1 ps worst | sign-off `slack` |
+| clock slew | at most 60 ps at TT | 61.8 ps at one clock pin (u_front.u_buffers.ft_read_sel_reg/CLK), **failed** | sign-off `clocks` |
+| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | sign-off `goals` (bench `test=workload`) |
+| outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | sign-off `goals`, floorplan check |
+| utilization | 52% to 54% (target 53%) | 52.61% | `make check-targets` |
+| placed cells | about 50,000 | 50,088 with taps | final stage figures |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 298.7 ps, 65.2 ps, 20.5 ps | `make check-targets` |
+| SLVT share | at most 35% of cells | 5.24% | `make check-targets` |
+| M7 feeder bands | one third of the tracks free | both bands clear (640 of 640 tracks), 82.6% of M7 tracks free | `make check-targets` |
+| pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | `make check-targets` |
+| full scan | every flop in a chain | 9,034 flops in 7 chains on `clk` and 1 on `fclk`; shift simulation passes | `make scan-shift` |
+| routing | no violation | 0 router markers, 0 opens, 0 DRC violations; LVS passes (fakeram as black boxes) | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD); an estimate, fakeram power from the specification | sign-off `ir` |
+| power | not bounded | 77.1 mW on the workload at TT, 60.1 mW of it in the macros | sign-off `power` |
+| RTL against netlist | every register proved | `rtl` and `equiv` pass; gate-level bench passes | sign-off `rtl`, `equiv`, `gatesim` |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1% and 97.1%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
+| Liberty models | within 10 ps of the block at every port | worst 9.3 ps (SS input setup), 8.4 ps (TT), 7.3 ps (FF) | `make check-views` |
+| two abutted copies | both halo links meet setup and hold at SS and FF, models and flat within 10 ps | both links meet both checks at SS, TT and FF; least margin 72.8 ps (FF hold, west to east); models within 7.7 ps of flat | `make pair-timing` |
+| flat timing | equal to sign-off's slack | setup +11.5 ps at SS, hold +4.1 ps at FF, equal to sign-off within 0.1 ps | `make flat-timing` |
 
 Run records are in [runs/](runs/README.rst).
 
 ## What is closed and what is open
 
-The block is not signed off. The open items stand in `signoff/pending`, each
-with its figure.
+Open, in `signoff/pending`:
 
-Closed: the specification and review table (doc/), the bit-exact reference
-model and its cases, the RTL at full size, frozen at b2b0574, the
-self-checking testbench, the Murphi model of the link reset rules, the
-two-copy link test, constraints for the `func`, `shift` and `capture` modes,
-and the whole flow to GDS. Of sign-off's checks, 25 pass on
-run 4, among them gatesim, equiv, crossings, power, IR drop, DRC and LVS. The
-project's own scan shift, four-state, target and flat timing checks pass on
-run 4.
+- `sce:clocks`: the clock slew at one register's clock pin is 61.8 ps at TT
+  against the 60 ps limit, in every mode. The register hangs directly on a
+  level-4 net of the `clk` tree rather than on a leaf buffer; why the tree
+  left it there is not found, and no repair has been run.
 
-Open:
+Closed in run 8, each with its sign-off check or project script: setup and
+hold in every mode and corner (the test-mode reset hold, the FF scan hops
+and the setup misses of stream inputs), routing at the stacked macros, the
+`rtl` comparison with the RTL, the Liberty models' 10 ps agreement, the
+two-copy halo timing, and the fixed 53% outline. Everything else listed in
+the table passes.
 
-- Hold: run 4 missed by 16.9 ps in the test modes and 3.0 ps at FF. The flow
-  now repairs both before detailed routing (run 6 reached global route with
-  them repaired). The ECO stage closed them on run 4's routed database by
-  its own estimate, but both of its runs stopped in the router (DRT-1231), so
-  it is not yet part of `make final`.
-- Routing: six M4 spacing markers where a macro's lowest pin faces the macro
-  abutted below. The floorplan now keeps a row between stacked macros; no
-  routed database has it yet.
-- The `rtl` check: 387 registers of the RTL find no partner in the netlist,
-  and their fan-out is not proved. Equivalence with the synthesized netlist
-  and gate-level simulation pass. The cause is not found.
-- The Liberty models miss their 10 ps agreement, because write_timing_model
-  drops the derates and writes one clock-to-output value for early and late.
-- The two-instance check of the halo links from the models.
+Known weaknesses and what was not done:
+
+- The Liberty models meet their 10 ps at SS with 0.7 ps to spare on input
+  setup, because of a 7 ps offset on `clk` between the model's lumped pin load
+  and the block's resistive clock wire (doc/integration.rst).
+- The ECO stage recovers setup only on paths under 10 ps of slack, so several
+  stream inputs still carry three delay cells at +11.5 to +15 ps.
+- The ECO stage reroutes with a detailed route of the whole block (70 minutes
+  in run 8), and its result passes through DEF into a new database before the
+  final stage, because filler placement stalled in its own database.
+- The models and views were read by OpenSTA and Yosys only. Figures that
+  rest on the SRAM macros' typical-only timing and assumed power are
+  estimates.
 
 ## Using the repository
 
@@ -88,9 +98,8 @@ placement, the floorplan check and its failing case, and `signoff run
 | `make model` | the Murphi model of the halo link (needs rumur, Debian package `rumur`) |
 | `make cases` | writes `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the flow, stage by stage, into `build/sce` |
-| `make final` | fill, extraction, the final database `6_final` and its GDS |
-| `make eco` | hold repair on the routed database, finished again as `7_eco` (not yet part of `make final`) |
-| `make views` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the pin-order file in `build/sce/views` |
+| `make final` | fill and extraction (`6_final`), the ECO stage on the routed database, and the final database `7_eco` with its GDS and picture |
+| `make views` | the hand-off views in `build/sce/views` |
 | `make signoff` | the whole flow, the whole sign-off run, then the project's own checks |
 
 The project's own checks, each with a target that shows it failing on a
@@ -103,21 +112,39 @@ broken copy (`-bad`):
 | `make check-targets` | utilization, clock insertion, skew, halo register spread, SLVT share, pin sides and halo offsets, free M7 feeder bands |
 | `make flat-timing` | the design is one level, so this times the flat final netlist with sign-off's parasitics at SS and FF and compares with sign-off's slack |
 | `make check-views` | each corner's Liberty model against the block's own timing at every port |
+| `make pair-timing` | two abutted copies, both halo links, from the models and flat |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
-committed files. The flow takes about two hours on eight threads, most of it
-in detailed routing.
+committed files. The flow takes about two hours on eight threads, most of it in
+detailed routing.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, Python 3, KLayout, rumur, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3, KLayout, rumur, and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+
+## Hand-off views
+
+`make views` writes them from the final database into `build/sce/views`:
+
+| file | contents |
+|---|---|
+| `sce.gds` | the layout, streamed with the platform's layer map |
+| `sce.lef` | the abstract: every signal pin on its edge and track, M7 supply pins, M1 to M6 closed, both M7 feeder bands open |
+| `sce_ss.lib`, `sce_tt.lib`, `sce_ff.lib` | timing models from the block's own timing at each corner |
+| `sce.v` | the final netlist |
+| `sce.spef` | the extracted parasitics |
+| `sce.sdc` | the functional constraints |
+| `sce_pins.csv` | the pin order: pin, direction, edge, offset, layer, width |
+
+[doc/integration.rst](doc/integration.rst) covers abutment, budgets, clocks,
+resets, power, scan and what the models contain.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), interface, review table, verification notes |
+| `doc/` | the plan (specification, floorplan and clocking), interface, review table, verification and integration notes |
 | `rtl/` | SystemVerilog, one module per file, top `sce` |
 | `tb/` | the top-level testbench, the two-copy test, unit benches in `tb/unit/`, the scan and four-state benches, local kit cell models in `tb/models/` |
 | `model/` | the Python reference model and the case generator |
