@@ -121,6 +121,94 @@ foreach {iterm clock_net} $macro_clock_pins {
   puts "cts: [$macro getName] clocked from [$parent getName], beside leaf [$leaf getName]"
 }
 
+# REGISTERS ON TRUNK NETS
+
+# The tree builder can leave a lone register, clustered by itself, on a
+# branch net that also drives leaf buffers. In runs 7 and 8 that was
+# u_front.u_buffers.ft_read_sel_reg, 50 um from its level-4 driver, one
+# buffer earlier than its neighbours and with a clock slew of 61.8 ps at TT
+# against the limit of 60. Each such register moves to the leaf net nearest
+# to it, whose driver is a register leaf of the same tree or an SRAM leaf on
+# the same branch net, so that it arrives at the depth of the registers
+# around it. Clock gates stay where the tree builder put them.
+proc tree_buffer_load {iterm} {
+  return [regexp {^clkbuf_(leaf_|macro_|[0-9])} [[$iterm getInst] getName]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc trunk_registers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clknet_[0-9]+_[0-9]+_} [$net getName]]} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[tree_buffer_load $iterm]} {
+        incr buffers
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers && [llength $registers]} {
+      lappend found $net $registers
+    }
+  }
+  return $found
+}
+
+set moved 0
+foreach {net registers} [trunk_registers] {
+  regexp {^clknet_[0-9]+_[0-9]+_(.+)$} [$net getName] -> tree
+  set leaves {}
+  foreach candidate [$block getNets] {
+    set name [$candidate getName]
+    if {[string match "clknet_leaf_*_$tree" $name]} {
+      lappend leaves $candidate
+    } elseif {[string match "clknet_macro_*" $name]} {
+      set driver [net_driver $candidate]
+      if {$driver ne "" && [[$driver findITerm A] getNet] eq $net} {
+        lappend leaves $candidate
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "cts: [$net getName] drives registers but its tree has no leaf net"
+  }
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      set driver_box [[net_driver $leaf] getBBox]
+      set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts "cts: [[$iterm getInst] getName] moved from trunk net [$net getName] to leaf net [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+  }
+}
+if {[llength [trunk_registers]]} {
+  error "cts: registers remain on trunk nets"
+}
+puts "cts: $moved registers moved from trunk nets to leaf nets"
+
 # CONSTRAINTS ON THE TREE
 
 # Port budgets count from the registers' mean clock arrival, which exists only
