@@ -55,9 +55,11 @@ Run records are in [runs/](runs/README.rst).
 Open, in `signoff/pending`:
 
 - `sce:clocks`: the clock slew at one register's clock pin is 61.8 ps at TT
-  against the 60 ps limit, in every mode. The register hangs directly on a
-  level-4 net of the `clk` tree rather than on a leaf buffer; why the tree
-  left it there is not found, and no repair has been run.
+  against the 60 ps limit, in every mode (run 8). The tree builder clustered
+  the register by itself and left it on a level-4 net of the `clk` tree, 50 um
+  from that net's driver. The clock tree stage now moves every register left
+  on a trunk net to the nearest leaf net (commit 0721c6f). The rebuild with
+  that change (run 9) has not yet been through sign-off.
 
 Closed in run 8, each with its sign-off check or project script: setup and
 hold in every mode and corner (the test-mode reset hold, the FF scan hops
