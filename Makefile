@@ -114,14 +114,20 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets 
 # the checks, the views and sign-off read. The router can stop on a pin
 # without an access point (DRT-1231) on a net next to the new buffers; the
 # stage then starts again from 6_final with that pin's net listed for
-# rerouting, up to four tries, and fails if a try names no new pin.
+# rerouting, up to four tries, and fails if a try names no new pin. The
+# pins found stay listed while 6_final keeps its content, so that a stage
+# started again after a change to the ECO script does not first repeat the
+# tries that found them; a listed pin costs only the reroute of its net.
 eco: $(BUILD)/7_eco.gds
 
 $(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
 	$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) flow/eco.tcl $(LATE_STAGE_TCL)
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.stamp | $(LOGS)
-	: > $(BUILD)/eco_pins.txt
+	key=$$(sha256sum $(BUILD)/6_final.odb | cut -d' ' -f1); \
+	if [ "$$(cat $(BUILD)/eco_pins.key 2>/dev/null)" != "$$key" ]; then \
+	  : > $(BUILD)/eco_pins.txt; echo "$$key" > $(BUILD)/eco_pins.key; \
+	else echo "eco: pins kept from earlier tries on the same 6_final: $$(tr '\n' ' ' < $(BUILD)/eco_pins.txt)"; fi; \
 	for try in 1 2 3 4; do \
 	  ECO_PINS=$(BUILD)/eco_pins.txt $(OPENROAD) flow/eco.tcl > $(LOGS)/6_1_eco_$$try.log 2>&1 && \
 	    { cp $(LOGS)/6_1_eco_$$try.log $(LOGS)/6_1_eco.log; exit 0; }; \

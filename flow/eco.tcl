@@ -171,11 +171,16 @@ foreach name $recovered_nets {
 if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
   set file [open $::env(ECO_PINS)]
   foreach pin [split [read $file] "\n"] {
-    set pin [string map {"\\" ""} [string trim $pin]]
+    # The router names pins as the database keeps them, with bus indices
+    # escaped; a name without the escapes is looked up escaped too.
+    set pin [string trim $pin]
     if {$pin eq ""} {
       continue
     }
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} [string map {"\\" ""} $pin]]]
+    }
     if {$iterm eq "NULL"} {
       error "eco: pin $pin from $::env(ECO_PINS) is not in the design"
     }
