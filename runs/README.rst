@@ -144,3 +144,14 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 0
      - 15,402 with macros; 6,975 standard cells
      - 52.6% final
+   * - :doc:`run9`
+     - b2b0574
+     - GDS, ECO and a whole sign-off run (``make signoff`` in a clean checkout, ECO stage on 14 threads), SIGNOFF PASS with nothing pending
+     - -82.1 (placed), +2.5 (tree), -15.4 (global route), -20.2 (extracted), +15.5 (after the ECO; sign-off +12.6)
+     - 0 (sign-off)
+     - +4.1 (sign-off, every mode)
+     - 712 and 399 reported by the tree and global-route repairs (603 and 399 in run 8); census 1,875 in ``6_final``, 1,867 in ``7_eco`` (16 taken out and 8 added by the ECO)
+     - none
+     - 0
+     - 15,388 with macros and taps
+     - 52.56% final
