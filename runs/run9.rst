@@ -143,3 +143,50 @@ failing item was the pending row itself:
 
 The row was taken out of ``signoff/pending`` (commit b540f4f), and sign-off
 was run again on the same database into its own folder.
+
+``signoff run signoff/sce.toml --release -j 12`` on the same ``7_eco``, with
+``signoff/pending`` empty, compared the figures with the record that the run
+before had written (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed, 1132 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the clean checkout, which has no locked
+copy beside it; ``signoff lock`` in the working checkout gives LOCK PASS.
+
+Project checks
+--------------
+
+``make signoff`` ran every project check and its failing case after the
+first sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-shift``
+     - 9,034 registers on 8 chains, 96 bits shifted through each, SCAN PASS
+   * - ``four-state``
+     - 3,435 samples, no unknown control output, FOUR-STATE PASS
+   * - ``check-targets``
+     - insertion 297.8 ps, skew 65.1 ps, halo spread 19.4 ps, utilization
+       52.56%, SLVT 5.25%, 1,083 pins on their sides, 292 halo pairs, both
+       feeder bands clear, TARGETS PASS
+   * - ``flat-timing``
+     - setup +12.6 ps at SS, hold +4.1 ps at FF, equal to sign-off
+   * - ``check-views``
+     - worst model minus flat +8.9 ps (SS input setup), +8.1 ps (TT),
+       +6.9 ps (FF); 1,698 port figures per corner within 10 ps
+   * - ``pair-timing``
+     - both halo links met at SS, TT and FF, least margin 76.5 ps from the
+       models (77.2 ps flat, FF hold, west to east), models within 6.5 ps of
+       flat
+
+Each ``-bad`` target failed its broken input as expected. ``make signoff``
+itself ended in failure, because its sign-off run failed on the pending row
+described above; the release run then passed on the same database.

@@ -9,34 +9,37 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns on a 122.634 x 245.268 um outline.
 
-<img src="runs/run8_final.png" width="160" alt="final layout of sce, run 8">
+<img src="runs/run9_final.png" width="160" alt="final layout of sce, run 9">
 
-**Release 1.0**, tagged `v1.0`, is built from commit 1a37b55: `make signoff`
-ran to the end in a clean checkout of that commit and gave the figures below.
-The tagged commit carries the same RTL, flow, constraints and checks, and adds
-documents, run records and `signoff/pending` only. **Release 1.0 is not signed
-off.** Sign-off passed 26 of its 27 applicable checks and failed one, the
-clock slew at one register (the open row below). Every project check passed.
+**Release 1.1**, tagged `v1.1`, is signed off. Its RTL, flow, constraints
+and checks are those of commit f573a9f; the tagged commit adds documents, run
+records and the empty `signoff/pending`. `make signoff` ran in a clean
+checkout from synthesis to the ECO stage's database (run 9), and `signoff run
+signoff/sce.toml --release` on that database gave SIGNOFF PASS with nothing
+pending; every project check passed. Release 1.0 (tag `v1.0`, run 8) was not
+signed off: it missed the clock slew limit at one register, which run 9
+closes.
 
 ## Targets and results
 
-The figures come from run 8, `make signoff` in a clean checkout of commit
-1a37b55: the flow from synthesis to the ECO stage's database `7_eco`, then
-`signoff run signoff/sce.toml --record` (recorded in `runs/signoff.csv`) and
-the project's own checks. The RTL has been frozen since b2b0574.
+The figures come from run 9: `make signoff` in a clean checkout of commit
+0721c6f, continued at f573a9f from the ECO stage (runs/run9.rst), that is the
+flow from synthesis to the ECO stage's database `7_eco`, then `signoff run
+signoff/sce.toml --record` (recorded in `runs/signoff.csv`) and the project's
+own checks. The RTL has been frozen since b2b0574.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +11.5 ps worst of all modes and corners | sign-off `slack` |
+| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps worst of all modes and corners | sign-off `slack` |
 | hold, every mode and corner | slack at least 0 | +4.1 ps worst | sign-off `slack` |
-| clock slew | at most 60 ps at TT | 61.8 ps at one clock pin (u_front.u_buffers.ft_read_sel_reg/CLK), **failed** | sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 30.1 ps at most, 0 of 9,034 clock pins over | sign-off `clocks` |
 | throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | sign-off `goals` (bench `test=workload`) |
 | outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | sign-off `goals`, floorplan check |
-| utilization | 52% to 54% (target 53%) | 52.61% | `make check-targets` |
-| placed cells | about 50,000 | 50,088 with taps | final stage figures |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 298.7 ps, 65.2 ps, 20.5 ps | `make check-targets` |
-| SLVT share | at most 35% of cells | 5.24% | `make check-targets` |
-| M7 feeder bands | one third of the tracks free | both bands clear (640 of 640 tracks), 82.6% of M7 tracks free | `make check-targets` |
+| utilization | 52% to 54% (target 53%) | 52.56% | `make check-targets` |
+| placed cells | about 50,000 | 49,953 with taps, fill not counted | final stage log (`7_eco`) |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | `make check-targets` |
+| SLVT share | at most 35% of cells | 5.25% | `make check-targets` |
+| M7 feeder bands | one third of the tracks free | both bands clear (640 of 640 tracks), 82.57% of M7 tracks free | `make check-targets` |
 | pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | `make check-targets` |
 | full scan | every flop in a chain | 9,034 flops in 7 chains on `clk` and 1 on `fclk`; shift simulation passes | `make scan-shift` |
 | routing | no violation | 0 router markers, 0 opens, 0 DRC violations; LVS passes (fakeram as black boxes) | sign-off `routing`, `drc`, `lvs` |
@@ -44,40 +47,45 @@ the project's own checks. The RTL has been frozen since b2b0574.
 | power | not bounded | 77.1 mW on the workload at TT, 60.1 mW of it in the macros | sign-off `power` |
 | RTL against netlist | every register proved | `rtl` and `equiv` pass; gate-level bench passes | sign-off `rtl`, `equiv`, `gatesim` |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1% and 97.1%; 30 of 30 and 20 of 20 | sign-off `coverage`, `mutants` |
-| Liberty models | within 10 ps of the block at every port | worst 9.3 ps (SS input setup), 8.4 ps (TT), 7.3 ps (FF) | `make check-views` |
-| two abutted copies | both halo links meet setup and hold at SS and FF, models and flat within 10 ps | both links meet both checks at SS, TT and FF; least margin 72.8 ps (FF hold, west to east); models within 7.7 ps of flat | `make pair-timing` |
-| flat timing | equal to sign-off's slack | setup +11.5 ps at SS, hold +4.1 ps at FF, equal to sign-off within 0.1 ps | `make flat-timing` |
+| Liberty models | within 10 ps of the block at every port | worst 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | `make check-views` |
+| two abutted copies | both halo links meet setup and hold at SS and FF, models and flat within 10 ps | both links meet both checks at SS, TT and FF; least margin 76.5 ps (FF hold, west to east, model; 77.2 ps flat); models within 6.5 ps of flat | `make pair-timing` |
+| flat timing | equal to sign-off's slack | setup +12.6 ps at SS, hold +4.1 ps at FF, equal to sign-off within 0.1 ps | `make flat-timing` |
 
 Run records are in [runs/](runs/README.rst).
 
 ## What is closed and what is open
 
-Open, in `signoff/pending`:
-
-- `sce:clocks`: the clock slew at one register's clock pin is 61.8 ps at TT
-  against the 60 ps limit, in every mode (run 8). The tree builder clustered
-  the register by itself and left it on a level-4 net of the `clk` tree, 50 um
-  from that net's driver. The clock tree stage now moves every register left
-  on a trunk net to the nearest leaf net (commit 0721c6f). The rebuild with
-  that change (run 9) has not yet been through sign-off.
-
-Closed in run 8, each with its sign-off check or project script: setup and
-hold in every mode and corner (the test-mode reset hold, the FF scan hops
-and the setup misses of stream inputs), routing at the stacked macros, the
-`rtl` comparison with the RTL, the Liberty models' 10 ps agreement, the
-two-copy halo timing, and the fixed 53% outline. Everything else listed in
-the table passes.
+Nothing is open in `signoff/pending`. Closed in run 9: the clock slew at
+`u_front.u_buffers.ft_read_sel_reg/CLK` (61.8 ps at TT in run 8), whose
+cause was a register that the tree builder left on a trunk net; the clock
+tree stage now moves such registers to the nearest leaf net. Closed in run 8
+and again passing in run 9, each with its sign-off check or project script:
+setup and hold in every mode and corner (the test-mode reset hold, the FF
+scan hops and the setup misses of stream inputs), routing at the stacked
+macros, the `rtl` comparison with the RTL, the Liberty models' 10 ps
+agreement, the two-copy halo timing, and the fixed 53% outline. Everything
+else listed in the table passes.
 
 Known weaknesses and what was not done:
 
-- The Liberty models meet their 10 ps at SS with 0.7 ps to spare on input
-  setup, because of a 7 ps offset on `clk` between the model's lumped pin load
-  and the block's resistive clock wire (doc/integration.rst).
-- The ECO stage recovers setup only on paths under 10 ps of slack, so several
-  stream inputs still carry three delay cells at +11.5 to +15 ps.
+- The Liberty models meet their 10 ps at SS with 1.1 ps to spare on input
+  setup (0.7 ps in run 8), because of an offset on `clk` between the model's
+  lumped pin load and the block's resistive clock wire
+  (doc/integration.rst).
+- The ECO stage recovers setup only on paths under 10 ps of slack, so stream
+  inputs still carry three delay cells: the worst setup path at sign-off,
+  `in_data[63]` at +12.6 ps, passes through three of them.
 - The ECO stage reroutes with a detailed route of the whole block (70 minutes
-  in run 8), and its result passes through DEF into a new database before the
-  final stage, because filler placement stalled in its own database.
+  in run 8, 33 minutes a try on 14 threads in run 9), and its result passes
+  through DEF into a new database before the final stage, because filler
+  placement stalled in its own database.
+- The ECO's router stopped twice in run 9 on pins that no edit touched
+  (DRT-1231, two pins each time, each try about 40 minutes in); the stage
+  reroutes their nets in the next try, and the third try routed clean. Why
+  those pins lose their access points is not found.
+- Port skew on `clk` at FF is 40.3 ps against the limit of 47.05 ps.
+- The hold slack at FF is +4.1 ps. Hold in a flat timing of the whole chip
+  has not been run; the two-copy flat timing covers the halo links only.
 - The models and views were read by OpenSTA and Yosys only. Figures that
   rest on the SRAM macros' typical-only timing and assumed power are
   estimates.
@@ -117,8 +125,10 @@ broken copy (`-bad`):
 | `make pair-timing` | two abutted copies, both halo links, from the models and flat |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
-committed files. The flow takes about two hours on eight threads, most of it in
-detailed routing.
+committed files. In run 9 on eight threads the flow took about two hours to
+the routed database and 14 minutes to fill and extraction; the ECO stage took
+about 40 minutes a try (three tries), and sign-off with the project checks
+about 45 minutes on 14 threads.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
