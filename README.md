@@ -149,7 +149,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `sce.sdc` | the functional constraints |
 | `sce_pins.csv` | the pin order: pin, direction, edge, offset, layer, width |
 
-[doc/integration.rst](doc/integration.rst) covers abutment, budgets, clocks,
+[doc/integration.rst](doc/integration.rst) (its figures are from run 8's database) covers abutment, budgets, clocks,
 resets, power, scan and what the models contain.
 
 ## Layout of the repository
