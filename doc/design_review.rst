@@ -217,9 +217,13 @@ specification it changes. The RTL was then written from the corrected plan.
        that ``LAST_CYCLES`` can name an older block while the output stalls.
      - every run reads ``LAST_CYCLES`` after each trailer once the status has
        had time to cross, against the bench's own count (``test=stalls``
-       under output stalls); ``test=reset_clk`` reads it between two
-       ``BLOCK_COUNT`` reads, which shows the same status update. In normal
-       traffic the same update is not checked.
+       under output stalls). Every such read, and reads without a break
+       while a trailer's status crosses, sit between two ``BLOCK_COUNT``
+       reads; when those agree, ``LAST_CYCLES`` must give the block that the
+       count allows (15 to 177 judged samples a run). A ``LAST_CYCLES`` one
+       update behind ``BLOCK_COUNT`` passes in normal traffic, since it looks
+       like the output stall above, and only the reads around the resets
+       catch it.
    * - E3
      - The plan's flop list adds up to 476, and its 800 gates leave out the
        counter, pointer wrap and old-entry logic; a model of the FIFO alone

@@ -154,12 +154,16 @@ ECO method
    Its inputs join the nets of the existing registers that they read, found
    by register name. The 20 OR gates are added as named cells.
 3. Every start cell is locked. New cells are legalised into the free sites
-   nearest their logic, the fill around them taken out first.
+   nearest their logic, the fill under them taken out first, in tiles of
+   5.4 um square whose cells stay within 68% of their sites. Without that
+   limit the new logic filled its tiles to 95% and could not be routed
+   (runs/functional_eco1.rst).
 4. Timing is repaired on the new cells only, and the changed nets are routed
    again, then fill, extraction and GDS, as in the frozen flow's final stage.
    The start database was read back from DEF and carries no global-route
-   guides, so the changed nets need guides from a global route that sees the
-   whole design's demand (runs/functional_eco1.rst).
+   guides. The changed nets take theirs from a global route of the whole
+   design, and every other net those of ``6_1_eco``, which its wires
+   follow.
 
 Targets
 -------

@@ -95,7 +95,7 @@
      if (held_valid && rst_n && reset_high_edges > 3) begin
        if (out_valid !== 1'b1 || {out_last, out_data} !== held_word) begin
          complain("output word changed or was withdrawn before it moved");
-@@ -451,7 +477,277 @@
+@@ -451,7 +477,403 @@
        end
        progress = cycle;
      end
@@ -124,12 +124,16 @@
 +  real status_lag_ns = 43.764;
 +  longint start_edges [$];           // header edges of the blocks in flight
 +  logic [31:0] compute_cycles = '0;  // the compute side's LAST_CYCLES, from the ports
++  logic [31:0] previous_cycles = '0; // its value before the last trailer
 +  realtime cycles_changed = 0.0;     // last change of compute_cycles, or last edge of a compute reset
 +  realtime fabric_changed = 0.0;     // last release of frst_n
++  realtime trailer_changed = -1.0;   // last trailer that moved
 +  int unsigned cycles_version = 0;
 +  int unsigned compute_resets = 0;
 +  int unsigned headers = 0;
 +  int unsigned ends = 0;             // trailers moved
++  int unsigned headers_since_reset = 0;
++  int unsigned ends_since_reset = 0;
 +  longint last_header_edge = 0;
 +  longint trailer_edges [$];
 +  int in_flight_peak = 0;
@@ -145,6 +149,11 @@
 +  int judged_fabric = 1;
 +  int judged_reads = 0;
 +  int unsigned skipped_blocks = 0;
++  int unsigned update_judged = 0;
++  int unsigned update_either = 0;
++  int unsigned update_behind = 0;
++  int unsigned update_ahead = 0;
++  int unsigned update_skipped = 0;
 +  logic hold_trailers = 1'b0;        // trailers stay at the port
 +  int burst_left = 0;                // trailers let through without a read between them
 +  logic trailer_hold_q = 1'b0;
@@ -191,6 +200,9 @@
 +        compute_resets = compute_resets + 1;
 +      end
 +      start_edges.delete();
++      headers_since_reset = 0;
++      ends_since_reset = 0;
++      previous_cycles = '0;
 +      compute_cycles = '0;
 +      cycles_changed = $realtime;
 +      cycles_version = cycles_version + 1;
@@ -203,6 +215,7 @@
 +    if (in_valid === 1'b1 && in_ready === 1'b1 && in_data[255] && in_data[254:252] == 3'd1) begin
 +      start_edges.push_back(now);
 +      headers = headers + 1;
++      headers_since_reset = headers_since_reset + 1;
 +      last_header_edge = now;
 +      if (start_edges.size() > in_flight_peak) begin
 +        in_flight_peak = start_edges.size();
@@ -212,6 +225,7 @@
 +      end
 +    end
 +    if (out_valid === 1'b1 && out_ready === 1'b1 && out_last === 1'b1) begin
++      previous_cycles = compute_cycles;
 +      if (start_edges.size() == 0) begin
 +        complain($sformatf("trailer moved at edge %0d with no block header in flight", now));
 +        compute_cycles = '0;
@@ -219,8 +233,10 @@
 +        compute_cycles = block_cycles(start_edges.pop_front(), now);
 +      end
 +      cycles_changed = $realtime;
++      trailer_changed = $realtime;
 +      cycles_version = cycles_version + 1;
 +      ends = ends + 1;
++      ends_since_reset = ends_since_reset + 1;
 +      trailer_edges.push_back(now);
 +      if (burst_left > 0) begin
 +        burst_left = burst_left - 1;
@@ -234,32 +250,98 @@
 +  end
 +
 +  // JUDGED READS
++  // LAST_CYCLES is read between two BLOCK_COUNT reads, and when both give one count it must belong to that count's
++  // status update. BLOCK_COUNT takes a trailer as it enters the output FIFO and LAST_CYCLES once it has moved, so
++  // the last block moved at the port is expected. Within the status lag of a trailer, a count without that trailer
++  // must come with the block before it, and a count with it may come with either block.
++  task automatic judge_update(input int unsigned before_id, input int unsigned after_id, input logic [31:0] value,
++                              input int unsigned moved, input logic [31:0] previous, input logic [31:0] latest,
++                              input logic early);
++    int unsigned count;
++    int unsigned lowest;
++    logic [31:0] count_before;
++    logic [31:0] count_after;
++    count_before = ahb.result_data[before_id];
++    count_after = ahb.result_data[after_id];
++    count = count_before[15:0];
++    lowest = early ? moved - 1 : moved;
++    if (ahb.result_error[before_id] || ahb.result_error[after_id]) begin
++      complain("BLOCK_COUNT read beside LAST_CYCLES got an ERROR response");
++      return;
++    end
++    if (count_before[15:0] != count_after[15:0]) begin
++      update_skipped++;
++      return;
++    end
++
++    if (count < lowest || count > headers_since_reset) begin
++      complain($sformatf("BLOCK_COUNT reads %0d on both sides of LAST_CYCLES, expected %0d to %0d from the trailers moved and the headers taken",
++                         count, lowest, headers_since_reset));
++    end else if (early && count < moved && value !== previous) begin
++      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d, expected %h of block %0d since the compute reset",
++                         value, count, previous, count));
++    end else if (early && value !== previous && value !== latest) begin
++      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d within the status lag of trailer %0d, expected %h or %h",
++                         value, count, moved, previous, latest));
++    end else if (!early && value !== latest) begin
++      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d, expected %h of block %0d since the compute reset",
++                         value, count, latest, moved));
++    end
++    update_judged++;
++    if (early && count >= moved) begin
++      update_either++;
++    end
++    if (count < moved) begin
++      update_behind++;
++    end
++    if (count > moved) begin
++      update_ahead++;
++    end
++  endtask
++
 +  task automatic judge_read();
 +    int unsigned id;
++    int unsigned before_id;
++    int unsigned after_id;
 +    int unsigned version;
 +    int unsigned target;
 +    int unsigned resets;
++    int unsigned moved;
 +    int fabric;
 +    logic [31:0] value;
 +    logic [31:0] expected;
++    logic [31:0] ignored;
 +    logic error;
++    logic settled;
 +    expected = compute_cycles;
 +    version = cycles_version;
++    moved = ends_since_reset;
 +    target = ends;
 +    resets = compute_resets;
 +    fabric = fabric_resets;
++    before_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
 +    id = ahb.queue_transfer(1'b0, LAST_CYCLES, 32'h0);
++    after_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
 +    ahb.wait_transfer(id, value, error);
++    settled = 1'b0;
 +    if (error) begin
 +      complain("LAST_CYCLES read got an ERROR response");
 +    end else if (version != cycles_version || ahb.taken_time[id] < settle_time()) begin
 +      complain($sformatf("bench: LAST_CYCLES read after trailer %0d was overtaken by a port event or a reset", target));
-+    end else if (value !== expected) begin
-+      complain($sformatf("LAST_CYCLES reads %h after trailer %0d and compute reset %0d, expected %h", value, target,
-+                         resets, expected));
-+    end else if (cycles_log) begin
-+      $display("INFO LAST_CYCLES %h after trailer %0d", value, target);
++    end else begin
++      settled = 1'b1;
++      if (value !== expected) begin
++        complain($sformatf("LAST_CYCLES reads %h after trailer %0d and compute reset %0d, expected %h", value, target,
++                           resets, expected));
++      end else if (cycles_log) begin
++        $display("INFO LAST_CYCLES %h after trailer %0d", value, target);
++      end
 +    end
++    ahb.wait_transfer(after_id, ignored, error);
++    if (settled) begin
++      judge_update(before_id, after_id, value, moved, expected, expected, 1'b0);
++    end
++
 +    if (target > judged + 1) begin
 +      skipped_blocks = skipped_blocks + (target - judged - 1);
 +    end
@@ -269,14 +351,53 @@
 +    judged_reads++;
 +  endtask
 +
++  // Samples while the last trailer is within the status lag. The trailer after it stays at the port until the
++  // judged read, so only the last trailer can be in flight across the crossing.
++  task automatic judge_early();
++    int unsigned before_id;
++    int unsigned id;
++    int unsigned after_id;
++    int unsigned version;
++    int unsigned moved;
++    logic [31:0] previous;
++    logic [31:0] latest;
++    logic [31:0] value;
++    logic [31:0] ignored;
++    logic error;
++    version = cycles_version;
++    moved = ends_since_reset;
++    previous = previous_cycles;
++    latest = compute_cycles;
++    before_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
++    id = ahb.queue_transfer(1'b0, LAST_CYCLES, 32'h0);
++    after_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
++    ahb.wait_transfer(after_id, ignored, error);
++    value = ahb.result_data[id];
++    if (version != cycles_version) begin
++      complain("bench: BLOCK_COUNT and LAST_CYCLES reads after a trailer were overtaken by a port event or a reset");
++    end else if (ahb.result_error[id]) begin
++      complain("LAST_CYCLES read got an ERROR response");
++    end else begin
++      judge_update(before_id, after_id, value, moved, previous, latest, ahb.taken_time[id] < settle_time());
++    end
++  endtask
++
++  function automatic logic trailer_pending();
++    return ends == judged + 1 && compute_resets == judged_resets && fabric_resets == judged_fabric &&
++           trailer_changed == cycles_changed && $realtime >= fabric_changed + 3 * 2.5 + status_lag_ns;
++  endfunction
++
 +  task automatic judge_cycles();
 +    forever begin
 +      @(negedge fclk);
 +      if (cycles_check && judge_pause == 0 && burst_left == 0 && frst_n && rst_n && ahb.error_seen >= fabric_resets &&
-+          (ends != judged || compute_resets != judged_resets || fabric_resets != judged_fabric) &&
-+          $realtime >= settle_time()) begin
++          (ends != judged || compute_resets != judged_resets || fabric_resets != judged_fabric)) begin
 +        judge_busy = 1'b1;
-+        judge_read();
++        if ($realtime >= settle_time()) begin
++          judge_read();
++        end else if (trailer_pending()) begin
++          judge_early();
++        end
 +        judge_busy = 1'b0;
 +      end
 +    end
@@ -332,6 +453,11 @@
 +    end
 +    $display("INFO LAST_CYCLES: %0d trailers, %0d judged reads, %0d blocks passed in bursts, at most %0d blocks in flight",
 +             ends, judged_reads, skipped_blocks, in_flight_peak);
++    if (cycles_check && update_judged == 0) begin
++      complain($sformatf("no BLOCK_COUNT, LAST_CYCLES, BLOCK_COUNT sample could be judged, %0d skipped", update_skipped));
++    end
++    $display("INFO same status update: %0d samples judged, %0d with BLOCK_COUNT behind the port, %0d ahead, %0d against either of two blocks within the status lag of a trailer, %0d skipped as BLOCK_COUNT moved between the reads",
++             update_judged, update_behind, update_ahead, update_either, update_skipped);
 +  endtask
 +
 +  // Empty blocks of the bench's own, for a case without neighbors: a header with in_last, answered by the trailer
@@ -374,7 +500,7 @@
    endtask
  
    // PORTS IN RESET
-@@ -534,8 +830,6 @@
+@@ -534,8 +956,6 @@
      repeat (count) @(posedge fclk);
    endtask
  
@@ -383,7 +509,7 @@
    // Resets are asserted at a random phase of their clock, never on an edge.
    task automatic assert_rst_n();
      logic [31:0] state;
-@@ -559,6 +853,7 @@
+@@ -559,6 +979,7 @@
    task automatic pulse_frst_n(input int length);
      logic [31:0] state;
      state = seed * 32'h9E37_79B1 + 32'h7;
@@ -391,7 +517,7 @@
      @(posedge fclk);
      #(2.5 * (0.1 + 0.8 * real'(draw(state) % 1000) / 1000.0));
      frst_n = 1'b0;
-@@ -566,6 +861,7 @@
+@@ -566,6 +987,7 @@
      fabric_clocks(length);
      #0.6;
      frst_n = 1'b1;
@@ -399,7 +525,7 @@
    endtask
  
    task automatic await_fabric_ready();
-@@ -593,6 +889,7 @@
+@@ -593,6 +1015,7 @@
      fabric_clocks(40);
      expect_register(BLOCK_COUNT, expected, 32'hFFFF, "BLOCK_COUNT");
      expect_register(LAST_TRAILER, {12'b0, expected_last_trailer}, 32'hF_FFFF, "LAST_TRAILER");
@@ -407,7 +533,7 @@
    endtask
  
    // Bit 0 is block done, then overflow, format and either face lost, as the case's trailers carry them.
-@@ -619,6 +916,7 @@
+@@ -619,6 +1042,7 @@
      state = seed * 32'h6C07_8965 + 32'h3;
  
      // FABRIC RESET
@@ -415,7 +541,7 @@
      if (ahb_hreadyout !== 1'b1) begin
        complain("ahb_hreadyout is not 1 with the slave idle before the test mode reset");
      end
-@@ -673,9 +971,289 @@
+@@ -673,9 +1097,289 @@
      if (in_ready !== 1'b1) begin
        complain("in_ready stays low after the test mode resets and a new configuration");
      end
@@ -705,7 +831,7 @@
    // TESTS
    task automatic run_plain();
      configure();
-@@ -761,7 +1339,8 @@
+@@ -761,7 +1465,8 @@
              complain($sformatf("BLOCK_COUNT reads %0d after %0d", value[15:0], last_count));
            end
            last_count = value[15:0];
@@ -715,7 +841,7 @@
          end
        end
        begin
-@@ -807,7 +1386,7 @@
+@@ -807,7 +1512,7 @@
      while (source_index < block_start[cut] + best * int'(1 + seed % 5) / 6) begin
        @(posedge clk);
      end
@@ -724,7 +850,7 @@
  
      // Every block without a trailer is sent again, together with any weight packet between it and the last
      // completed block, since the reset may have cut that packet's writes.
-@@ -827,6 +1406,7 @@
+@@ -827,6 +1532,7 @@
      epoch = epoch + 1;
      $display("INFO compute reset while offering word %0d of block %0d, resending from word %0d, block %0d",
               source_index, cut, resend_from, resend_index);
@@ -732,7 +858,7 @@
      await_done();
      expect_block_count(trailers_since_reset);
    endtask
-@@ -842,6 +1422,7 @@
+@@ -842,6 +1548,7 @@
      while (trailers < 2 && sink_index < out_count) begin
        @(posedge clk);
      end
@@ -740,7 +866,7 @@
  
      // Back-to-back transfers across the reset, so an address phase waits in the first cycle after it.
      for (int i = 0; i < 64; i++) begin
-@@ -883,6 +1464,17 @@
+@@ -883,6 +1590,17 @@
      expect_register(CTRL, 32'h0, 32'h1, "CTRL after the fabric reset");
      configure();
      expect_register(CONFIG, {30'b0, config_value}, 32'h3, "CONFIG written again");
@@ -758,7 +884,7 @@
      await_done();
      expect_block_count(block_count);
      expect_register(STATUS, 32'h1, 32'h1, "STATUS configured after the fabric reset");
-@@ -901,6 +1493,7 @@
+@@ -901,6 +1619,7 @@
      expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
      expect_register(BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT reset");
      expect_register(LAST_TRAILER, 32'h0, 32'hFFFF_FFFF, "LAST_TRAILER reset");
@@ -766,7 +892,7 @@
      if (ahb_irq !== 1'b0) begin
        complain("ahb_irq is not 0 after reset");
      end
-@@ -934,7 +1527,7 @@
+@@ -934,7 +1653,7 @@
      write_register(12'h020, 32'hFFFF_FFFF);
      write_register(12'h7FC, 32'hFFFF_FFFF);
      write_register(12'hFFC, 32'hFFFF_FFFF);
@@ -775,7 +901,7 @@
      expect_register(12'h100, 32'h0, 32'hFFFF_FFFF, "unmapped 100");
      expect_register(12'h7FC, 32'h0, 32'hFFFF_FFFF, "unmapped 7FC");
      expect_register(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped FFC");
-@@ -993,6 +1586,15 @@
+@@ -993,6 +1712,15 @@
        complain("ahb_irq stays high after every bit was cleared");
      end
      expect_register(BLOCK_COUNT, block_count, 32'hFFFF, "BLOCK_COUNT after the clears");
@@ -791,7 +917,7 @@
    endtask
  
    task automatic run_config();
-@@ -1042,6 +1644,107 @@
+@@ -1042,6 +1770,107 @@
      test_mode_resets();
    endtask
  
@@ -899,7 +1025,7 @@
    // MAIN
    initial begin
      int high_ps;
-@@ -1053,6 +1756,8 @@
+@@ -1053,6 +1882,8 @@
      end
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -908,7 +1034,7 @@
      case_folder = {"tests/cases/", case_name};
      for (int i = 0; i < case_name.len(); i++) begin
        if (case_name[i] == "/") begin
-@@ -1065,10 +1770,19 @@
+@@ -1065,10 +1896,19 @@
      sink_random = 32'h8765_4321 ^ (seed * 32'h1010_1010);
      // A pair takes two cycles in each of 16 / COLUMNS passes; the limits allow for several times that.
      cycle_limit = 200000 + 4 * longint'(meta[0]) + 8 * longint'(meta[9]) * 16 / longint'(meta[7] == 2 ? 2 : 4);
@@ -928,7 +1054,7 @@
      fork
        forever begin
          #(real'(low_ps) / 1000.0);
-@@ -1085,6 +1799,7 @@
+@@ -1085,6 +1925,7 @@
            fclk = 1'b0;
          end
        end
@@ -936,7 +1062,7 @@
      join_none
  
      // Neighbors come up on either side of the block's own release.
-@@ -1127,8 +1842,15 @@
+@@ -1127,8 +1968,15 @@
        end
        default: complain($sformatf("unknown test %s", test));
      endcase
@@ -1005,7 +1131,7 @@
              complain($sformatf("no ERROR response after the fabric reset (hreadyout %b hresp %b)", hreadyout, hresp));
 --- a/design.json
 +++ b/design.json
-@@ -68,7 +68,7 @@
+@@ -67,7 +67,7 @@
        "+test=reset_fclk +case=tests/cases/mixed +seed=4",
        "+test=edges +case=tests/cases/edges +seed=1",
        "+test=edges +case=tests/cases/edges_east_absent +seed=1",

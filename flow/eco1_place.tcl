@@ -4,6 +4,14 @@
 # of the fill keeps its names and places. A new cell keeps one fill site
 # between itself and any other cell, so that it takes no access point from a
 # neighbour's pins.
+#
+# New cells go into a tile of 20 rows by 100 sites (5.4 um square) only while
+# its cells cover at most eco_tile_limit of its sites. Taking the nearest
+# free sites alone filled the tiles around the new logic to 85-95%, where
+# the detailed router could not reach the pins (runs C and D).
+set eco_tile_rows 20
+set eco_tile_sites 100
+set eco_tile_limit 0.68
 
 proc eco_escape {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -85,11 +93,14 @@ proc eco_unlock {snapshot} {
 # left edge. A run is a stretch of sites covered by fill alone.
 proc eco_fill_index {} {
   global eco_site eco_row_height eco_x0 eco_y0 eco_row_orient eco_runs eco_starts eco_fill
+  global eco_tile_used eco_tile_sites_total
   set block [ord::get_db_block]
   array unset eco_runs
   array unset eco_starts
   array unset eco_fill
   array unset eco_row_orient
+  array unset eco_tile_used
+  array unset eco_tile_sites_total
 
   set first [lindex [$block getRows] 0]
   set site [$first getSite]
@@ -106,15 +117,28 @@ proc eco_fill_index {} {
     set eco_row_orient([expr {($y - $eco_y0) / $eco_row_height}]) [$row getOrient]
   }
 
+  # Every free site of the routed database holds fill, so a tile's sites are
+  # its cells' and its fill's.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isFiller]} {
+    if {[$master getType] eq "BLOCK" || [$inst getPlacementStatus] eq "NONE"} {
       continue
     }
     lassign [$inst getLocation] x y
     set row [expr {($y - $eco_y0) / $eco_row_height}]
     set start [expr {($x - $eco_x0) / $eco_site}]
-    lappend fills($row) [list $start [expr {[$master getWidth] / $eco_site}] [$inst getName]]
+    set width [expr {[$master getWidth] / $eco_site}]
+    set tile [eco_tile $row [expr {$start + $width / 2}]]
+    if {![info exists eco_tile_sites_total($tile)]} {
+      set eco_tile_sites_total($tile) 0
+      set eco_tile_used($tile) 0
+    }
+    incr eco_tile_sites_total($tile) $width
+    if {![$master isFiller]} {
+      incr eco_tile_used($tile) $width
+      continue
+    }
+    lappend fills($row) [list $start $width [$inst getName]]
   }
 
   set count 0
@@ -144,8 +168,59 @@ proc eco_fill_index {} {
   puts "eco place: [array size eco_runs] rows hold $count runs of fill"
 }
 
+# TILE DENSITY
+proc eco_tile {row site} {
+  global eco_tile_rows eco_tile_sites
+  return "[expr {$row / $eco_tile_rows}],[expr {$site / $eco_tile_sites}]"
+}
+
+proc eco_tile_room {row site width} {
+  global eco_tile_used eco_tile_sites_total eco_tile_limit
+  set tile [eco_tile $row [expr {$site + $width / 2}]]
+  if {![info exists eco_tile_used($tile)]} {
+    return 0
+  }
+  return [expr {$eco_tile_used($tile) + $width <= $eco_tile_limit * $eco_tile_sites_total($tile)}]
+}
+
+# The site in sites low to high of a row nearest to site0 whose tile has
+# room, or -1.
+proc eco_site_with_room {row low high site0 width} {
+  global eco_tile_sites
+  set site [expr {min(max($site0, $low), $high)}]
+  if {[eco_tile_room $row $site $width]} {
+    return $site
+  }
+  set best -1
+  set left $site
+  set right $site
+  while {1} {
+    set moved 0
+    set tile [expr {($right + $width / 2) / $eco_tile_sites}]
+    set right [expr {($tile + 1) * $eco_tile_sites - $width / 2}]
+    if {$right <= $high} {
+      set moved 1
+      if {[eco_tile_room $row $right $width]} {
+        set best $right
+      }
+    }
+    set tile [expr {($left + $width / 2) / $eco_tile_sites}]
+    set left [expr {$tile * $eco_tile_sites - $width / 2 - 1}]
+    if {$left >= $low} {
+      set moved 1
+      if {[eco_tile_room $row $left $width] && ($best < 0 || $site0 - $left < $best - $site0)} {
+        set best $left
+      }
+    }
+    if {$best >= 0 || !$moved} {
+      return $best
+    }
+  }
+}
+
 # The free slot nearest to a cell's target, with one fill site kept on each
-# side. Returns the row and first site, or an empty list.
+# side, in a tile with room. Returns the row and first site, or an empty
+# list.
 proc eco_find_slot {width target_x target_y {max_rows 400}} {
   global eco_site eco_row_height eco_x0 eco_y0 eco_runs eco_starts
   set row0 [expr {int(round(($target_y - $eco_y0) / double($eco_row_height) - 0.5))}]
@@ -179,11 +254,13 @@ proc eco_find_slot {width target_x target_y {max_rows 400}} {
         }
         continue
       }
-      set site [expr {min(max($site0, $low), $high)}]
-      set cost [expr {abs($site - $site0) * $eco_site + $row_distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $row $site $i]
+      set site [eco_site_with_room $row $low $high $site0 $width]
+      if {$site >= 0} {
+        set cost [expr {abs($site - $site0) * $eco_site + $row_distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $row $site $i]
+        }
       }
       if {($site0 - $end) * $eco_site + $row_distance >= $best_cost} {
         break
@@ -199,7 +276,10 @@ proc eco_find_slot {width target_x target_y {max_rows 400}} {
       if {$high < $low} {
         continue
       }
-      set site [expr {min(max($site0, $low), $high)}]
+      set site [eco_site_with_room $row $low $high $site0 $width]
+      if {$site < 0} {
+        continue
+      }
       set cost [expr {abs($site - $site0) * $eco_site + $row_distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -213,7 +293,7 @@ proc eco_find_slot {width target_x target_y {max_rows 400}} {
 # Places a new cell in the slot nearest its target, takes the fill under it
 # out of the run and returns the names of that fill.
 proc eco_place_cell {inst target_x target_y} {
-  global eco_site eco_row_height eco_x0 eco_y0 eco_runs eco_starts eco_fill eco_row_orient
+  global eco_site eco_row_height eco_x0 eco_y0 eco_runs eco_starts eco_fill eco_row_orient eco_tile_used
   set width [expr {[[$inst getMaster] getWidth] / $eco_site}]
   set slot [eco_find_slot $width $target_x $target_y]
   if {![llength $slot]} {
@@ -247,6 +327,7 @@ proc eco_place_cell {inst target_x target_y} {
   $inst setOrient $eco_row_orient($row)
   $inst setLocation [expr {$eco_x0 + $site * $eco_site}] [expr {$eco_y0 + $row * $eco_row_height}]
   $inst setPlacementStatus PLACED
+  incr eco_tile_used([eco_tile $row [expr {$site + $width / 2}]]) $width
   return $removed
 }
 

@@ -91,7 +91,7 @@ eco1-names-bad: $(ECO1)/1_synth.v $(ECO1)/eco1_module.v
 # INSERTION AND PLACEMENT
 eco1-insert: $(ECO1)/8_1_insert.odb
 
-$(ECO1_STAMPS)/insert.stamp: $(ECO1)/eco1_module.json $(ECO1)/reports/eco1_names.txt FORCE | $(ECO1_STAMPS)
+$(ECO1_STAMPS)/insert.stamp: $(ECO1_START).odb $(ECO1)/eco1_module.json $(ECO1)/reports/eco1_names.txt FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1_START).odb $(ECO1)/eco1_module.json $(SDC) flow/eco1_insert.tcl flow/eco1_place.tcl \
 	  flow/scan.tcl $(ECO1_LATE_TCL) --value instance=$(ECO1_INSTANCE)
 
@@ -99,35 +99,62 @@ $(ECO1)/8_1_insert.odb: $(ECO1_STAMPS)/insert.stamp | $(ECO1_LOGS)
 	$(ECO1_ENV) ECO_START=$(ECO1_START).odb $(OPENROAD) flow/eco1_insert.tcl 2>&1 | tee $(ECO1_LOGS)/8_1_insert.log
 
 # REPAIR AND ROUTING
-eco1-route: $(ECO1)/8_2_route.odb
+# Three stages, each with its checkpoint: repair and placement of the repair
+# cells (8_2_repair, whose nets to route have lost their wires), the guides
+# of those nets from a global route of the whole design (8_2_guides), and
+# the detailed route (8_2_route).
+eco1-route: eco1-route-tries
 
-$(ECO1_STAMPS)/route.stamp: $(ECO1)/8_1_insert.odb FORCE | $(ECO1_STAMPS)
-	$(STAMP) $@ $(ECO1)/8_1_insert.odb $(ECO1)/8_1_insert_nets.txt $(ECO1)/8_1_insert_cells.txt $(SDC) \
-	  flow/eco1_route.tcl flow/eco1_place.tcl $(ECO1_LATE_TCL)
+ECO1_PINS := $(ECO1)/eco1_pins.txt
+ECO1_GUIDES := build/sce/6_1_eco.odb
+
+$(ECO1_STAMPS)/repair.stamp: $(ECO1)/8_1_insert.odb FORCE | $(ECO1_STAMPS)
+	touch $(ECO1_PINS)
+	$(STAMP) $@ $(ECO1)/8_1_insert.odb $(ECO1)/8_1_insert_nets.txt $(ECO1)/8_1_insert_cells.txt \
+	  $(ECO1)/8_1_insert_fill.txt $(ECO1_PINS) $(SDC) flow/eco1_repair.tcl flow/eco1_place.tcl $(ECO1_LATE_TCL)
+
+$(ECO1)/8_2_repair.odb $(ECO1)/8_2_repair_nets.txt &: $(ECO1_STAMPS)/repair.stamp | $(ECO1_LOGS)
+	$(ECO1_ENV) ECO_PINS=$(ECO1_PINS) $(OPENROAD) flow/eco1_repair.tcl > $(ECO1_LOGS)/8_2_repair.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_2_repair.log; exit 1; }
+
+$(ECO1_STAMPS)/guides.stamp: $(ECO1)/8_2_repair.odb $(ECO1_GUIDES) FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_2_repair.odb $(ECO1)/8_2_repair_nets.txt $(ECO1_GUIDES) flow/eco1_guides.tcl flow/platform.tcl flow/figures.tcl
+
+$(ECO1)/8_2_guides.odb: $(ECO1_STAMPS)/guides.stamp | $(ECO1_LOGS)
+	THREADS=$(THREADS) BUILD=$(ECO1) ECO_GUIDES=$(ECO1_GUIDES) $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_2_guides.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_2_guides.log; exit 1; }
+
+$(ECO1_STAMPS)/route.stamp: $(ECO1)/8_2_guides.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_2_guides.odb flow/eco1_route.tcl flow/platform.tcl flow/figures.tcl
 
 # As in the frozen eco stage, a try that stops on a pin without an access
-# point (DRT-1231) is started again with that pin's net listed for
-# rerouting, up to four tries. The pins found stay listed while the inserted
-# database keeps its content.
+# point (DRT-1231) is started again from the repair stage with that pin's
+# net listed for rerouting, up to four tries. The pins found stay listed
+# while the inserted database keeps its content.
 $(ECO1)/8_2_route.odb: $(ECO1_STAMPS)/route.stamp | $(ECO1_LOGS)
+	THREADS=$(THREADS) BUILD=$(ECO1) $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_2_route.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_2_route.log; exit 1; }
+
+.PHONY: eco1-route-tries
+eco1-route-tries:
 	key=$$(sha256sum $(ECO1)/8_1_insert.odb | cut -d' ' -f1); \
 	if [ "$$(cat $(ECO1)/eco1_pins.key 2>/dev/null)" != "$$key" ]; then \
-	  : > $(ECO1)/eco1_pins.txt; echo "$$key" > $(ECO1)/eco1_pins.key; \
-	else echo "eco1: pins kept from earlier tries: $$(tr '\n' ' ' < $(ECO1)/eco1_pins.txt)"; fi; \
+	  : > $(ECO1_PINS); echo "$$key" > $(ECO1)/eco1_pins.key; \
+	else echo "eco1: pins kept from earlier tries: $$(tr '\n' ' ' < $(ECO1_PINS))"; fi; \
 	for try in 1 2 3 4; do \
-	  $(ECO1_ENV) ECO_PINS=$(ECO1)/eco1_pins.txt $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_2_route_$$try.log 2>&1 && \
-	    { cp $(ECO1_LOGS)/8_2_route_$$try.log $(ECO1_LOGS)/8_2_route.log; exit 0; }; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/8_2_route_$$try.log | awk '{print $$3}' | sort -u); \
-	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(ECO1)/eco1_pins.txt) | grep . || true); \
-	  if [ -z "$$new" ]; then echo "eco1: try $$try failed without a new DRT-1231 pin"; tail -5 $(ECO1_LOGS)/8_2_route_$$try.log; exit 1; fi; \
-	  echo "eco1: try $$try stopped on $$new"; echo "$$new" >> $(ECO1)/eco1_pins.txt; \
+	  $(MAKE) --no-print-directory $(ECO1)/8_2_route.odb && exit 0; \
+	  cp $(ECO1_LOGS)/8_2_route.log $(ECO1_LOGS)/8_2_route_try$$try.log; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/8_2_route.log | awk '{print $$3}' | sort -u); \
+	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(ECO1_PINS)) | grep . || true); \
+	  if [ -z "$$new" ]; then echo "eco1: try $$try failed without a new DRT-1231 pin"; exit 1; fi; \
+	  echo "eco1: try $$try stopped on $$new"; echo "$$new" >> $(ECO1_PINS); \
 	done; echo "eco1: four tries failed"; exit 1
 
 # FILL, EXTRACTION AND VIEWS
 # The routed database passes through DEF, and the frozen final stage fills
 # the empty sites, extracts and writes the database, DEF, netlist and SPEF
 # under the ECO's name.
-$(ECO1_STAMPS)/def.stamp: $(ECO1)/8_2_route.odb FORCE | $(ECO1_STAMPS)
+$(ECO1_STAMPS)/def.stamp: eco1-route-tries FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1)/8_2_route.odb flow/eco1_def.tcl flow/platform.tcl
 
 $(ECO1)/8_3_route.odb: $(ECO1_STAMPS)/def.stamp | $(ECO1_LOGS)

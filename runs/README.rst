@@ -188,3 +188,25 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 17,977 router markers after the first iteration
      - 1,831 cells added
      - not measured
+   * - :doc:`functional_eco1` C
+     - ECO 1 patches of 2b81149
+     - as run B, with the changed nets' guides from a global route of the whole design; detailed route stopped in its second iteration
+     - +1.3 new paths after repair (estimated wires)
+     - not measured
+     - +10.2 on new paths (estimated, FF)
+     - 35 delay cells on new paths
+     - none (whole design, 20.23% of resources)
+     - 13,478 router markers after the first iteration
+     - 1,831 cells added
+     - new logic's tiles at 85% to 95%
+   * - :doc:`functional_eco1` D
+     - ECO 1 patches of 2b81149
+     - as run C, with ``6_1_eco``'s guides on every net that keeps its wires; stopped halfway through the second iteration
+     - +1.3 new paths after repair (estimated wires)
+     - not measured
+     - +10.2 on new paths (estimated, FF)
+     - 35 delay cells on new paths
+     - none
+     - 12,169 after the first iteration, 10,122 when stopped
+     - 1,831 cells added
+     - as run C

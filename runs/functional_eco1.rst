@@ -162,9 +162,78 @@ every other net. This was not run in the session that wrote this record, so
 the ECO database ``8_eco1`` does not exist yet, and ``sce-eco1`` has no
 sign-off run on a finished database.
 
+Runs C and D: guides from a whole-design global route (stopped)
+---------------------------------------------------------------
+
+The route stage was split into three stages with their own databases:
+repair (``8_2_repair``, whose nets to route have lost their wires), guides
+(``8_2_guides``) and detailed route (``8_2_route``). The guide stage takes off
+every signal wire in a copy of the repaired database, routes the whole design
+globally with the frozen route stage's layer reserves, and copies the guides
+of the 1,975 nets to route into the database with wires::
+
+    Total          3183087        644002           20.23%             0 /  0 /  0
+    eco guides: 41440 guides for 1975 of 1975 nets to route
+
+In run C only those nets had guides. Run D gave every net that keeps its
+wires the guides of ``6_1_eco``, the database that ``7_eco`` was written from,
+which its wires follow (426,753 guides on 46,090 nets), so that the router
+may move them too. Both ran on 14 threads and neither converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - guides
+     - markers after the first iteration
+     - then
+   * - B
+     - global route of the nets to route alone
+     - 17,977
+     - stopped early in the second iteration
+   * - C
+     - whole-design global route, nets to route only
+     - 13,478
+     - stopped early in the second iteration
+   * - D
+     - as C, and ``6_1_eco``'s guides on every other net
+     - 12,169
+     - 10,122 halfway through the second iteration, stopped
+
+In every run the first 20% of the router's workers, which lie away from the
+new logic, found no violation, and the markers were shorts, end-of-line and
+cut spacing on M2 to M4 (run D: 1,606, 1,285 and 1,353 shorts). Better guides
+removed only a third of them, so the guides were not the cause.
+
+Cause: new cells packed into the fill around their logic
+----------------------------------------------------------
+
+The insertion placed each new cell in the free slot nearest its target.
+Most of the module's 1,739 cells connect only to each other, so their
+targets met at one place and they took every free site around it. In tiles
+of 5.4 um by 5.4 um, 756 new cells went into one 20 um square, and the
+tiles around the new logic ended at 85 to 95% of their area in cells, 20 to
+42 points of it new::
+
+    tile 18,3 0.952 0.329
+    tile 16,5 0.937 0.2335
+    tile 16,6 0.9305 0.3465
+
+Elsewhere the block's tiles lie mostly between 50 and 60%. A global route
+at 570 nm gcells and 20% of its resources shows no overflow there, but the
+pins of the new cells sit under M2 and M3 wires that the start database
+already routes, and the router cannot reach them without moving those
+wires in turn.
+
+Fix: ``flow/eco1_place.tcl`` places a new or repair cell in a tile of 20
+rows by 100 sites only while that tile's cells cover at most 68% of its
+sites. The new logic then spreads over 70 tiles; the densest tile with new
+cells reaches 78%, against 82% in the densest tiles of release 1.1.
+
 Checks on the inserted database
 -------------------------------
 
+These checks read run A's inserted database, placed without the tile limit.
 The inserted database ``8_1_insert.odb`` holds every new cell and connection
 but not the repair cells (buffers and delay cells, 92 in run A) or the
 routing. These checks read it:

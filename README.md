@@ -123,8 +123,9 @@ Known weaknesses and what was not done:
 - Flops behind the 19 new clock gates arrive up to 75 ps after the mean at
   estimates, since each gate hangs on a register leaf net.
 - The ECO's timing repair ran on estimated wires for every net.
-- `LAST_CYCLES` changing in the same status update as `BLOCK_COUNT` is
-  checked only around the compute reset. Seven values of an eight-trailer
+- `LAST_CYCLES` one status update behind `BLOCK_COUNT` passes in normal
+  traffic, since it looks like an output stall (review finding E2); only
+  the reads around the resets catch it. Seven values of an eight-trailer
   burst in the in-flight test are not read.
 - Mutants that only a zero-delay clock gate inversion makes, or an early
   saturation that gives the same value, are not caught at the ports.
@@ -135,9 +136,6 @@ Known weaknesses and what was not done:
   repeats the frozen one's settings (flow/synth.tcl is frozen and names its
   top and sources itself), the insertion and route stages share a block of
   timing reports, and the ECO route's retry loop repeats the frozen one.
-- doc/verification.rst is not patched for the testbench's new phases
-  (`+in_flight`, `+saturation` and the `LAST_CYCLES` reads); they are
-  described in eco/4_tb.patch and runs/functional_eco1.rst only.
 - doc/integration.rst gives release 1.1's figures (run 9, checked again in
   run E0). Release 1.2's will come from the ECO's release run.
 
