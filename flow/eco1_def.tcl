@@ -6,15 +6,15 @@ source flow/platform.tcl
 # flow/eco_def.tcl.
 set build $::env(BUILD)
 if {$::env(ECO_DEF_STEP) eq "write"} {
-  read_db $build/8_2_route.odb
-  write_def $build/8_2_route.def
+  read_db $build/$::env(ECO_STAGE_IN).odb
+  write_def $build/$::env(ECO_STAGE_IN).def
 } else {
-  read_def $build/8_2_route.def
+  read_def $build/$::env(ECO_STAGE_IN).def
 
   # The DEF carries no global connection rules, which the final stage needs
   # to tie the fill cells' supply pins.
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
-  write_db $build/8_3_route.odb
+  write_db $build/$::env(ECO_STAGE_OUT).odb
 }

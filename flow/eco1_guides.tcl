@@ -4,14 +4,16 @@ source flow/figures.tcl
 # GUIDES
 # The detailed router needs a guide for every net that it may touch, and
 # the start database was read back from DEF, which drops them. Nets that
-# keep their wires take the guides of the database that the start was
-# written from (ECO_GUIDES, the frozen flow's 6_1_eco), which their wires
-# follow. The nets to route take theirs from a global route of the whole
+# keep their wires take the guides of the database that their wires were
+# routed in (ECO_GUIDES: the frozen flow's 6_1_eco for the first route, the
+# first route's database for the second). The nets to route take theirs from a global route of the whole
 # design on a copy whose signal wires are all taken off, since a global
 # route of those nets alone sees none of the others.
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
+set stage_in $::env(ECO_STAGE_IN)
+set stage_out $::env(ECO_STAGE_OUT)
 
 proc read_lines {path} {
   set stream [open $path]
@@ -20,15 +22,15 @@ proc read_lines {path} {
   return $lines
 }
 
-read_db $build/8_2_repair.odb
+read_db $build/$stage_in.odb
 set block [ord::get_db_block]
 
 # The database that goes on to the detailed router, with its wires.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build/8_2_repair.odb
+odb::read_db $routed_db $build/$stage_in.odb
 set routed_block [[$routed_db getChip] getBlock]
 
-set to_route [read_lines $build/8_2_repair_nets.txt]
+set to_route [read_lines $build/${stage_in}_nets.txt]
 foreach name $to_route {
   set net [$routed_block findNet $name]
   if {$net eq "NULL"} {
@@ -51,7 +53,7 @@ puts "eco guides: $stripped nets lost their wires in the copy for the global rou
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
-global_route -congestion_report_file $reports/8_2_guides_congestion.rpt -verbose
+global_route -congestion_report_file $reports/${stage_out}_congestion.rpt -verbose
 
 set tech_layers {}
 foreach layer [[$routed_db getTech] getLayers] {
@@ -90,7 +92,7 @@ set guide_block [[$guide_db getChip] getBlock]
 set kept 0
 set kept_guides 0
 foreach net [$routed_block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getGuides]]} {
     continue
   }
   set guide_net [$guide_block findNet [$net getName]]
@@ -120,6 +122,6 @@ if {[llength $bare]} {
   error "eco guides: [llength $bare] nets with wires have no guide: [lrange $bare 0 9]"
 }
 
-write_figures $reports/8_2_guides_figures.txt [list nets_guided [llength $to_route] guides $copied nets_kept $kept guides_kept $kept_guides]
-odb::write_db $routed_db $build/8_2_guides.odb
+write_figures $reports/${stage_out}_figures.txt [list nets_guided [llength $to_route] guides $copied nets_kept $kept guides_kept $kept_guides]
+odb::write_db $routed_db $build/$stage_out.odb
 odb::dbDatabase_destroy $routed_db

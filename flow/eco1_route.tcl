@@ -8,18 +8,18 @@ source flow/figures.tcl
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
-read_db $build/8_2_guides.odb
+read_db $build/$::env(ECO_STAGE_IN).odb
 check_placement -verbose
 
 # A clean route writes no report, so an old one must not be counted.
-file delete -force $reports/8_2_route_drc.rpt
+file delete -force $reports/$::env(ECO_STAGE_OUT)_drc.rpt
 set drt_start [clock seconds]
 detailed_route \
-  -output_drc $reports/8_2_route_drc.rpt \
+  -output_drc $reports/$::env(ECO_STAGE_OUT)_drc.rpt \
   -droute_end_iter 10 \
   -verbose 1
-set drc_count [count_route_markers $reports/8_2_route_drc.rpt]
+set drc_count [count_route_markers $reports/$::env(ECO_STAGE_OUT)_drc.rpt]
 puts "eco route: $drc_count violations after detailed route"
-write_figures $reports/8_2_route_figures.txt \
+write_figures $reports/$::env(ECO_STAGE_OUT)_figures.txt \
   [list route_drc_count $drc_count route_minutes [expr {([clock seconds] - $drt_start) / 60}]]
-write_db $build/8_2_route.odb
+write_db $build/$::env(ECO_STAGE_OUT).odb

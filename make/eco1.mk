@@ -121,7 +121,8 @@ $(ECO1_STAMPS)/guides.stamp: $(ECO1)/8_2_repair.odb $(ECO1_GUIDES) FORCE | $(ECO
 	$(STAMP) $@ $(ECO1)/8_2_repair.odb $(ECO1)/8_2_repair_nets.txt $(ECO1_GUIDES) flow/eco1_guides.tcl flow/platform.tcl flow/figures.tcl
 
 $(ECO1)/8_2_guides.odb: $(ECO1_STAMPS)/guides.stamp | $(ECO1_LOGS)
-	THREADS=$(THREADS) BUILD=$(ECO1) ECO_GUIDES=$(ECO1_GUIDES) $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_2_guides.log 2>&1 || \
+	THREADS=$(THREADS) BUILD=$(ECO1) ECO_STAGE_IN=8_2_repair ECO_STAGE_OUT=8_2_guides ECO_GUIDES=$(ECO1_GUIDES) \
+	  $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_2_guides.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_2_guides.log; exit 1; }
 
 $(ECO1_STAMPS)/route.stamp: $(ECO1)/8_2_guides.odb FORCE | $(ECO1_STAMPS)
@@ -132,7 +133,8 @@ $(ECO1_STAMPS)/route.stamp: $(ECO1)/8_2_guides.odb FORCE | $(ECO1_STAMPS)
 # net listed for rerouting, up to four tries. The pins found stay listed
 # while the inserted database keeps its content.
 $(ECO1)/8_2_route.odb: $(ECO1_STAMPS)/route.stamp | $(ECO1_LOGS)
-	THREADS=$(THREADS) BUILD=$(ECO1) $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_2_route.log 2>&1 || \
+	THREADS=$(THREADS) BUILD=$(ECO1) ECO_STAGE_IN=8_2_guides ECO_STAGE_OUT=8_2_route \
+	  $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_2_route.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_2_route.log; exit 1; }
 
 .PHONY: eco1-route-tries
@@ -150,22 +152,65 @@ eco1-route-tries:
 	  echo "eco1: try $$try stopped on $$new"; echo "$$new" >> $(ECO1_PINS); \
 	done; echo "eco1: four tries failed"; exit 1
 
-# FILL, EXTRACTION AND VIEWS
+# FILL, EXTRACTION AND THE TIMING ECO
 # The routed database passes through DEF, and the frozen final stage fills
-# the empty sites, extracts and writes the database, DEF, netlist and SPEF
-# under the ECO's name.
+# the empty sites and extracts it (8_3_final). The timing ECO repairs that
+# database with its extracted wires and moves the new clock gates up a
+# level (8_4_fix), its changed nets take guides and are routed as before
+# (8_4_guides, 8_4_route), and the result passes through DEF and the final
+# stage again under the ECO's name.
+ECO1_DEF = BUILD=$(ECO1) THREADS=$(THREADS) $(OPENROAD) flow/eco1_def.tcl
+
 $(ECO1_STAMPS)/def.stamp: eco1-route-tries FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1)/8_2_route.odb flow/eco1_def.tcl flow/platform.tcl
 
 $(ECO1)/8_3_route.odb: $(ECO1_STAMPS)/def.stamp | $(ECO1_LOGS)
-	BUILD=$(ECO1) THREADS=$(THREADS) ECO_DEF_STEP=write $(OPENROAD) flow/eco1_def.tcl 2>&1 | tee $(ECO1_LOGS)/8_3_def.log
-	BUILD=$(ECO1) THREADS=$(THREADS) ECO_DEF_STEP=read $(OPENROAD) flow/eco1_def.tcl 2>&1 | tee -a $(ECO1_LOGS)/8_3_def.log
+	ECO_STAGE_IN=8_2_route ECO_STAGE_OUT=8_3_route ECO_DEF_STEP=write $(ECO1_DEF) > $(ECO1_LOGS)/8_3_def.log 2>&1
+	ECO_STAGE_IN=8_2_route ECO_STAGE_OUT=8_3_route ECO_DEF_STEP=read $(ECO1_DEF) >> $(ECO1_LOGS)/8_3_def.log 2>&1
 
-$(ECO1_STAMPS)/final.stamp: $(ECO1)/8_3_route.odb FORCE | $(ECO1_STAMPS)
+$(ECO1_STAMPS)/final_first.stamp: $(ECO1)/8_3_route.odb FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1)/8_3_route.odb $(SDC) flow/final.tcl $(ECO1_LATE_TCL)
 
+$(ECO1)/8_3_final.odb: $(ECO1_STAMPS)/final_first.stamp | $(ECO1_LOGS)
+	BUILD=$(ECO1) FINAL_SOURCE=8_3_route FINAL_RESULT=8_3_final $(OPENROAD) flow/final.tcl > $(ECO1_LOGS)/8_3_final.log 2>&1
+
+$(ECO1_STAMPS)/fix.stamp: $(ECO1)/8_3_final.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_3_final.odb $(ECO1)/8_3_final.spef $(ECO1_START).odb $(SDC) \
+	  flow/eco1_fix.tcl flow/eco1_place.tcl $(ECO1_LATE_TCL)
+
+$(ECO1)/8_4_fix.odb $(ECO1)/8_4_fix_nets.txt &: $(ECO1_STAMPS)/fix.stamp | $(ECO1_LOGS)
+	$(ECO1_ENV) ECO_START=$(ECO1_START).odb $(OPENROAD) flow/eco1_fix.tcl > $(ECO1_LOGS)/8_4_fix.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_4_fix.log; exit 1; }
+
+$(ECO1_STAMPS)/fix_guides.stamp: $(ECO1)/8_4_fix.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_4_fix.odb $(ECO1)/8_4_fix_nets.txt $(ECO1)/8_2_route.odb flow/eco1_guides.tcl \
+	  flow/platform.tcl flow/figures.tcl
+
+$(ECO1)/8_4_guides.odb: $(ECO1_STAMPS)/fix_guides.stamp | $(ECO1_LOGS)
+	THREADS=$(THREADS) BUILD=$(ECO1) ECO_STAGE_IN=8_4_fix ECO_STAGE_OUT=8_4_guides ECO_GUIDES=$(ECO1)/8_2_route.odb \
+	  $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_4_guides.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_4_guides.log; exit 1; }
+
+$(ECO1_STAMPS)/fix_route.stamp: $(ECO1)/8_4_guides.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_4_guides.odb flow/eco1_route.tcl flow/platform.tcl flow/figures.tcl
+
+$(ECO1)/8_4_route.odb: $(ECO1_STAMPS)/fix_route.stamp | $(ECO1_LOGS)
+	THREADS=$(THREADS) BUILD=$(ECO1) ECO_STAGE_IN=8_4_guides ECO_STAGE_OUT=8_4_route \
+	  $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_4_route.log 2>&1 || \
+	  { tail -20 $(ECO1_LOGS)/8_4_route.log; exit 1; }
+
+$(ECO1_STAMPS)/fix_def.stamp: $(ECO1)/8_4_route.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_4_route.odb flow/eco1_def.tcl flow/platform.tcl
+
+$(ECO1)/8_5_route.odb: $(ECO1_STAMPS)/fix_def.stamp | $(ECO1_LOGS)
+	ECO_STAGE_IN=8_4_route ECO_STAGE_OUT=8_5_route ECO_DEF_STEP=write $(ECO1_DEF) > $(ECO1_LOGS)/8_5_def.log 2>&1
+	ECO_STAGE_IN=8_4_route ECO_STAGE_OUT=8_5_route ECO_DEF_STEP=read $(ECO1_DEF) >> $(ECO1_LOGS)/8_5_def.log 2>&1
+
+$(ECO1_STAMPS)/final.stamp: $(ECO1)/8_5_route.odb FORCE | $(ECO1_STAMPS)
+	$(STAMP) $@ $(ECO1)/8_5_route.odb $(SDC) flow/final.tcl $(ECO1_LATE_TCL)
+
 $(ECO1)/8_eco1.odb: $(ECO1_STAMPS)/final.stamp | $(ECO1_LOGS)
-	BUILD=$(ECO1) FINAL_SOURCE=8_3_route FINAL_RESULT=8_eco1 $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO1_LOGS)/8_eco1.log
+	BUILD=$(ECO1) FINAL_SOURCE=8_5_route FINAL_RESULT=8_eco1 $(OPENROAD) flow/final.tcl > $(ECO1_LOGS)/8_eco1.log 2>&1
 
 $(ECO1)/8_eco1.def $(ECO1)/8_eco1.v $(ECO1)/8_eco1.spef: $(ECO1)/8_eco1.odb ;
 
@@ -190,10 +235,15 @@ signoff-sce-eco1-run: eco1 signoff-sce-run
 	signoff run signoff/sce_eco1.toml -j $(THREADS) --record && : > $(SIGNOFF_STATUS)/sce-eco1-run.txt || \
 	  echo "sce-eco1" > $(SIGNOFF_STATUS)/sce-eco1-run.txt
 
+# With BUILD pointing at the ECO's folder, the frozen flow's rules name the
+# ECO's files too, so the checks take the finished database as it is and
+# never build it again.
+ECO1_HELD := $(foreach file,odb gds def v spef,-o $(ECO1)/$(ECO1_FINAL).$(file))
+
 signoff-sce-eco1-checks: signoff-sce-eco1-run
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $(ECO1_VARS) $$check || failed="$$failed sce-eco1:$$check"; \
+	  $(MAKE) --no-print-directory $(ECO1_VARS) $(ECO1_HELD) $$check || failed="$$failed sce-eco1:$$check"; \
 	done; \
 	echo "$$failed" > $(SIGNOFF_STATUS)/sce-eco1-checks.txt
 

@@ -16,3 +16,20 @@ sce,setup_slack_ns,0.012558
 sce,synth_cells,40967
 sce,timed_endpoints,57872
 sce,wire_length_um,318304
+sce-eco1,bench_block_cycles,33176.3
+sce-eco1,bench_block_pairs,2057.5
+sce-eco1,bench_columns,2
+sce-eco1,cell_area_um2,7162.53
+sce-eco1,column_cycles_per_pair,32.2491
+sce-eco1,core_area_um2,29275.2
+sce-eco1,die_area_um2,30078.2
+sce-eco1,excepted_endpoints,410
+sce-eco1,exceptions,16
+sce-eco1,hold_slack_ns,0.004777
+sce-eco1,max_delays_ns,0.941
+sce-eco1,period_ns,0.941
+sce-eco1,power_mw,77.506
+sce-eco1,setup_slack_ns,-0.098339
+sce-eco1,synth_cells,42755
+sce-eco1,timed_endpoints,60851
+sce-eco1,wire_length_um,377138
