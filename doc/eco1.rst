@@ -165,6 +165,20 @@ ECO method
    design, and every other net those of ``6_1_eco``, which its wires
    follow.
 
+5. A timing ECO on the finished database (``8_4_fix``). Repair on
+   estimated wires read the new logic about 100 ps faster than it was once
+   routed and extracted, and each new clock gate on a register leaf net
+   delayed its flops by one gate. The stage reads the extracted parasitics,
+   moves the 19 new clock gates to a clock buffer of their own, driven
+   from the tree level that feeds the leaf buffers' drivers, gives a leaf
+   net with more than eight new flops a leaf buffer for them, puts each
+   new read OR ahead of its port's output buffer, repairs slew, setup and
+   hold on the new cells and the nets they drive (a start cell may only
+   change threshold), and places new and wider cells by the tile limit.
+   Its changed nets take guides as in step 4, with the first route's
+   guides on every other net, and are routed again; the result passes
+   through DEF and the final stage as ``8_eco1``.
+
 Targets
 -------
 

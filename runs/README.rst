@@ -210,3 +210,14 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 12,169 after the first iteration, 10,122 when stopped
      - 1,831 cells added
      - as run C
+   * - :doc:`functional_eco1` E
+     - ECO 1 patches of bfdd0e9
+     - as run D with the tile limit: routed clean, final stage, GDS and a whole ``sce-eco1`` sign-off run (SIGNOFF FAIL, 24 passed)
+     - -98.3 (extracted)
+     - not recorded
+     - +4.8 (FF, extracted)
+     - 176 repair cells with the buffers
+     - none
+     - 0 markers after 8 iterations (54 min, 14 threads); ``drc`` and ``lvs`` pass
+     - 1,915 cells added
+     - 53.67%

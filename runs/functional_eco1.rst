@@ -230,6 +230,130 @@ rows by 100 sites only while that tile's cells cover at most 68% of its
 sites. The new logic then spreads over 70 tiles; the densest tile with new
 cells reaches 78%, against 82% in the densest tiles of release 1.1.
 
+Run E: tile limit, routed, finished and signed off (SIGNOFF FAIL)
+-------------------------------------------------------------------
+
+Run E took the ECO from insertion to GDS with the tile limit and run D's
+guides, on 14 threads, in a scratch build of the ECO scripts of bfdd0e9.
+The insertion placed the 1,739 new cells 19.25 um from their targets on
+average. Repair on estimated wires took setup at SS from -532 ps to
++0.1 ps and left hold at FF at +12.0 ps, with 176 buffers and delay cells
+(1,915 cells added in all); 1,052 fill cells went out and no start cell
+changed. The guide stage gave 40,572 guides to the 2,057 nets to route and
+426,734 to the 46,092 nets that keep their wires. The detailed route
+converged in 54 minutes (25 GB at its peak)::
+
+    markers by iteration: 8297 1834 1447 257 23 8 6 6 0
+
+The final stage (fill, extraction, ``8_eco1``) took 4 minutes. Its timing,
+with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run E
+   * - setup at SS
+     - -98.3 ps, 39 endpoints; the worst from ``u_timer``'s in-flight pointer
+       to its start-stamp mux, and clock gate enables fed from the reset
+       synchronizer; one start path, ``e_rx_word[136]`` to the enable of
+       ``u_halo_e.u_head_gate``, at -13.9 ps under the new clock loads
+   * - hold at FF
+     - +4.8 ps
+   * - ``clk`` insertion and skew at SS
+     - 350.2 ps (limit 350) and 116.6 ps (limit 80)
+   * - utilization, SLVT share
+     - 53.67%, 5.39%
+
+The new logic reads about 100 ps slower routed than on the repair's
+estimates, and each new clock gate, hung on a register leaf net, adds one
+gate delay to its flops' clock.
+
+``signoff run signoff/sce_eco1.toml -j 10 --record`` on run E gave SIGNOFF
+FAIL with 24 checks passed, among them ``frozen`` (5 of 5), ``drc``,
+``lvs``, ``gatesim`` (24 of 24), ``equiv``, ``rtl``, ``bench``,
+``coverage``, ``mutants``, ``crossings``, ``power`` (77.5 mW) and ``ir``.
+Its rows in runs/signoff.csv are run E's. It failed:
+
+- ``routing``: only because its pending row still stood ("nothing fails,
+  remove the row"); the row is gone.
+- ``slack``: setup -98.3 ps at SS.
+- ``clocks``: clock slew 66.4 ps at TT on ``clknet_leaf_116``, at
+  ``u_timer.cycle_count[1]_reg/CLK`` and five more pins.
+- ``electrical``: 43 pins over the SS slew limit of 0.32 ns, scan inputs of
+  the new flops among them (``u_timer.last_cycles[2]_reg/SI``), and
+  ``port_buffers`` on ``ahb_hrdata[0]`` to ``[19]``, whose new read OR
+  drives the port after its output buffer.
+- ``goals``: 2,747 nets rerouted, against the plan's 400. The router moves
+  the wires of neighbours of the new pins as well as the changed nets
+  themselves (signoff/pending).
+
+Own checks on run E: ``make scan-shift`` and ``make four-state`` passed,
+each with its failing case; ``make check-targets`` failed on insertion
+(350.2 ps) and skew (116.6 ps). ``flat-timing``, ``check-views`` and
+``pair-timing`` were not run. The scan splices of the new flops reach
+104.9 um and 148.8 um on chains 6 and 5, since each new flop joins the
+chain at the nearest start flop's output, which is a functional net.
+
+The build folder of runs A to E was lost with the machine that held it;
+none of these databases exists now.
+
+Timing ECO on the routed database, tried on run E
+---------------------------------------------------
+
+``flow/eco1_fix.tcl`` (stage ``8_4_fix``) reads the finished database with
+its extracted parasitics at each corner and:
+
+- moves the 19 new clock gates to a buffer of their own
+  (``eco1_gate_clock``, the master of the branch buffer above them),
+  driven from the tree level that feeds the leaf buffers' drivers and
+  placed at the gates' centroid, so that a gate's output arrives with the
+  leaf buffers' outputs;
+- gives a leaf net that gained more than eight new flops a leaf buffer of
+  its own for them;
+- puts the new read OR ahead of the port's output buffer on
+  ``ahb_hrdata[0..19]``;
+- repairs slew, capacitance and setup (10 ps margin) on the new cells and
+  the nets they drive, then swaps the threshold of start cells on start
+  paths that the new clock loads made miss, then repairs hold with a 2 ps
+  margin;
+- places new and wider cells in the fill by the tile limit, and lists the
+  nets that changed for the guide and route stages (``8_4_guides``,
+  ``8_4_route``), which route them as before from ``8_2_route``'s guides.
+
+Tried on run E's ``8_eco1`` in a scratch folder, the stage ended with setup
+at SS +10.0 ps (no failing endpoint), hold at FF +5.1 ps, 43 cells made
+wider, 35 placed, one start cell (``_66256_``) swapped in threshold and 393
+nets to route. These figures read the changed nets without wires, so they
+are optimistic; the stage has not yet run in the committed chain through
+routing and the final stage (run F, next).
+
+Run F0: release 1.1 rebuilt on a new machine
+--------------------------------------------
+
+The build folder was lost with its machine, so ``make final THREADS=8`` at
+4340ee6 rebuilt release 1.1 from the committed files on a new machine of
+the same kind: synthesis to ``6_final`` in 57 minutes, the ECO stage in one
+try, ``7_eco`` after 1 h 22 min in all. Its final stage gave release 1.1's
+figures: 49,953 cells with taps, 52.56%, setup +15.5 ps and hold +4.1 ps,
+insertion 297.8 ps and skew 65.1 ps at SS. ``signoff run signoff/sce.toml
+-j 4 --out build/signoff/sce-rebuild`` on it (without ``--record``) gave::
+
+    figures: ... synth_cells=40967 ... power_mw=77.103 period_ns=0.941 setup_slack_ns=0.012558 hold_slack_ns=0.004106 timed_endpoints=57872 ...
+    SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same setup and hold slack as runs/signoff.csv's release 1.1 rows, to
+the last digit given. The project's own checks were not run on it.
+
+Run F: the ECO with the timing ECO stage (4340ee6, 10 threads)
+-----------------------------------------------------------------
+
+``make eco1 THREADS=10`` on run F0's ``7_eco`` repeated run E's insertion,
+repair and guides figure for figure (setup -532.0 to +0.1 ps and hold
+-70.3 to +12.0 ps on the new paths, 2,057 nets to route with 40,572 guides,
+46,092 kept nets with 426,734) in 10 minutes, and its first detailed route
+went through the same markers as run E's.
+
 Checks on the inserted database
 -------------------------------
 
@@ -288,16 +412,19 @@ Figures before and after
 
    * - figure
      - release 1.1 (run E0)
-     - ECO 1
+     - ECO 1, run E (finished, before the timing ECO)
    * - hold at FF, every mode
      - +4.1 ps
-     - not measured: no finished database (new paths +10.2 ps on estimated wires after repair)
+     - +4.8 ps
    * - models at SS, input setup
      - 8.9 ps of 10 (1.1 ps to spare)
-     - not measured
+     - not measured: no views written from run E
    * - setup at SS
      - +12.6 ps
-     - not measured (new paths +1.3 ps on estimated wires after repair)
+     - -98.3 ps
+   * - ``clk`` insertion and skew at SS
+     - 297.8 ps, 65.1 ps
+     - 350.2 ps, 116.6 ps
    * - pin order
      - ``sce_pins.csv``
-     - not compared: the ECO's views are written from ``8_eco1``
+     - not compared: no views written from run E

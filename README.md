@@ -20,16 +20,19 @@ the releases.
 |---|---|---|---|---|
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) |
-| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs A and B (runs/functional_eco1.rst) | not signed off: the ECO database is not routed yet |
+| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | run E (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not run through routing |
 
 **Release 1.1 is signed off; release 1.2 is not.** ECO 1's sources,
-plan, review, patches, flow and sign-off configuration are in place, and its
-new logic is in release 1.1's database, placed, with every start cell where
-it was. On that inserted database, sign-off's `equiv`, `rtl`, `structure`,
-`crossings` and `frozen` checks pass, and so do the scan shift through every
-chain and the four-state run. The detailed route of the ECO's 1,975 changed
-nets has not converged in two runs (signoff/pending), so `8_eco1`, its
-views and its full sign-off run do not exist yet, and no clean `make
+plan, review, patches, flow and sign-off configuration are in place. Run E
+took the ECO through insertion, repair, a clean detailed route, fill,
+extraction and GDS, and a whole `sce-eco1` sign-off run: 24 checks pass,
+`frozen`, `drc`, `lvs`, `gatesim`, `equiv` and `rtl` among them, and it
+fails on setup (-98.3 ps at SS on the new logic), clock slew and insertion
+on the leaf nets of the new clock gates, slew on new scan inputs, the
+port buffers of the new read OR, and the nets-rerouted goal. A timing ECO
+stage on the finished database (`8_4_fix`) answers all but the last; tried
+on run E's database it reached +10.0 ps at SS on partly estimated wires,
+and it has not yet run through its route and final stage. No clean `make
 signoff` of both databases has been run.
 
 ## ECO 1: the `LAST_CYCLES` register
@@ -54,35 +57,34 @@ the ECO's own goals.
 
 Release 1.1's column is run 9's, which run E0 repeated on the same database
 with `signoff` 1.6d (SIGNOFF PASS, 29 passed) and every project check. The
-ECO's column gives what was measured on its inserted database (run A's
-insertion, before repair and routing) and on its patched sources; the rest
-waits for the routed ECO database.
+ECO's column gives run E's finished database and its sign-off run
+(SIGNOFF FAIL), before the timing ECO stage, and the patched sources.
 
-| target | limit | release 1.1, `sce` (run 9, E0) | ECO 1, `sce-eco1` (run A, inserted) | source |
+| target | limit | release 1.1, `sce` (run 9, E0) | ECO 1, `sce-eco1` (run E, before the timing ECO) | source |
 |---|---|---|---|---|
-| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | +1.3 ps on new paths after repair, estimated wires; not signed off | sign-off `slack` |
-| hold, every mode and corner | slack at least 0 | +4.1 ps | +10.2 ps on new paths after repair, estimated wires; not signed off | sign-off `slack` |
-| clock slew | at most 60 ps at TT | 30.1 ps at most | not measured | sign-off `clocks` |
+| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | -98.3 ps (fails); +10.0 ps after the timing ECO stage on partly estimated wires, not routed | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +4.1 ps | +4.8 ps | sign-off `slack` |
+| clock slew | at most 60 ps at TT | 30.1 ps at most | 66.4 ps at TT on the leaf net of new flops (fails) | sign-off `clocks` |
 | throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | 32.25 (bench on the patched RTL) | sign-off `goals` (bench `test=workload`) |
-| outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | unchanged | sign-off `goals`, `frozen` |
-| utilization | 52% to 54% (target 53%) | 52.56% | not measured; about 53.6% expected | `make check-targets` |
-| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 1,739 added at insertion, 92 by repair | sign-off `placement` |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | not measured; new clock gates' flops up to 354 ps at estimates | `make check-targets` |
-| SLVT share | at most 35% of cells | 5.25% | not measured | `make check-targets` |
-| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | not measured | `make check-targets` |
+| outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | unchanged (`frozen` passes) | sign-off `goals`, `frozen` |
+| utilization | 52% to 54% (target 53%) | 52.56% | 53.67% | `make check-targets` |
+| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 1,915 added: 1,739 at insertion, 176 by repair | sign-off `placement` |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | 350.2 ps and 116.6 ps (both fail); halo spread not recorded | `make check-targets` |
+| SLVT share | at most 35% of cells | 5.25% | 5.39% | `make check-targets` |
+| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | passes in `make check-targets`; figure not recorded | `make check-targets` |
 | pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | unchanged (`frozen` pins and pin order pass) | `make check-targets` |
-| full scan | every flop in a chain | 9,034 flops, 8 chains; shift passes | 9,521 flops, 8 chains; shift passes on the inserted netlist | `make scan-shift` |
-| routing | no violation | 0 markers, 0 opens, DRC and LVS pass | not routed (pending) | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD), an estimate | not measured | sign-off `ir` |
-| power | not bounded | 77.1 mW at TT on the workload | not measured | sign-off `power` |
-| RTL against netlist | every register proved | `rtl`, `equiv`, `gatesim` pass | `rtl` and `equiv` pass on the inserted database; `gatesim` not run | sign-off `rtl`, `equiv`, `gatesim` |
+| full scan | every flop in a chain | 9,034 flops, 8 chains; shift passes | 9,521 flops, 8 chains; shift passes on the routed netlist | `make scan-shift` |
+| routing | no violation | 0 markers, 0 opens, DRC and LVS pass | 0 markers after 8 iterations; `drc` and `lvs` pass | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD), an estimate | `ir` passes; figure not recorded | sign-off `ir` |
+| power | not bounded | 77.1 mW at TT on the workload | 77.5 mW at TT on the workload | sign-off `power` |
+| RTL against netlist | every register proved | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv` and `gatesim` (24 of 24) pass | sign-off `rtl`, `equiv`, `gatesim` |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1%, 97.1%; 30 of 30, 20 of 20 | 98.2%, 97.3%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
 | Liberty models | within 10 ps of the block at every port | 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | not written | `make check-views` |
 | two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | not run | `make pair-timing` |
 | flat timing | equal to sign-off's slack | equal within 0.1 ps | not run | `make flat-timing` |
-| frozen start | ports, pins, pin order, outline and start cells' places kept | not applicable | passes on the inserted database: 0 removed, 0 moved, 0 resized | sign-off `frozen` |
-| ECO goals | at most 2,000 cells added, none removed or moved, at most 30 resized | not applicable | 1,739 added at insertion; routed figures not measured | sign-off `goals` |
-| pin order | equal to release 1.1's | not applicable | not compared: no ECO views yet | `diff` of the two `sce_pins.csv` |
+| frozen start | ports, pins, pin order, outline and start cells' places kept | not applicable | passes, 5 of 5: 0 removed, 0 moved | sign-off `frozen` |
+| ECO goals | at most 2,000 cells added, none removed or moved, at most 30 resized | not applicable | 1,915 added, none removed or moved; 2,747 nets rerouted against 400 (fails, signoff/pending) | sign-off `goals` |
+| pin order | equal to release 1.1's | not applicable | not compared: no ECO views written | `diff` of the two `sce_pins.csv` |
 
 Run records are in [runs/](runs/README.rst).
 
@@ -104,25 +106,34 @@ Closed here:
   every run, saturation, a full in-flight FIFO, and each reset alone with a
   read in the first cycle after it; bench, coverage and mutants pass.
 
-Open (signoff/pending): the ECO's detailed route. The start database was
-read back from DEF and has no global-route guides. Without guides (run A)
-the route stalled at 985 markers; with guides from a global route of the
-changed nets alone (run B), which does not see the other nets' wires, it
-started at 17,977. A global route of the whole inserted database with its
-wires taken off routes with no overflow, and its guides for the changed
-nets are the next route to try.
+- Release 1.1's flow rebuilt on a new machine from the committed files
+  (run F0, `make final THREADS=8`, 1 h 22 min with one ECO try) gave
+  release 1.1's figures: 49,953 cells with taps, 52.56%, setup +15.5 ps and
+  hold +4.1 ps at the final stage, insertion 297.8 ps, skew 65.1 ps.
+- The ECO's detailed route converges (run E, 0 markers), since new cells
+  keep each tile within 68% of its sites.
+
+Open: ECO 1's timing, clock and electrical misses of run E (setup
+-98.3 ps, clock slew 66.4 ps, insertion 350.2 ps and skew 116.6 ps, 43
+slew pins, port buffers on `ahb_hrdata[0..19]`), which the timing ECO
+stage `8_4_fix` is written to close; it has run only on run E's database,
+not through its route and final stage. The nets-rerouted goal (2,747
+against 400) stands in signoff/pending.
 
 Known weaknesses and what was not done:
 
 - No clean `make signoff` of both databases has run. The frozen part was
-  last rebuilt by run 9; the ECO part has never reached a routed database.
-- The ECO's figures on a finished database (hold at FF, setup, clock slew
-  on the leaf nets that gained up to 17 clock pins, the models' agreement,
-  pin order) are not measured. Release 1.1's hold at FF is +4.1 ps and its
-  models have 1.1 ps to spare at SS input setup.
-- Flops behind the 19 new clock gates arrive up to 75 ps after the mean at
-  estimates, since each gate hangs on a register leaf net.
-- The ECO's timing repair ran on estimated wires for every net.
+  rebuilt in run F0; the ECO part reached a finished database once (run E),
+  with the scripts before the timing ECO stage.
+- On the ECO's database the models' agreement, pin order, flat timing and
+  pair timing are not measured. Release 1.1's hold at FF is +4.1 ps and its
+  models have 1.1 ps to spare at SS input setup; run E's hold at FF is
+  +4.8 ps.
+- The new flops join the scan chains at the nearest start flop's output;
+  two splices are 104.9 um and 148.8 um long (chains 6 and 5, run E).
+- The timing ECO stage's figures read the nets it changes without wires.
+- The timing ECO's route (`8_4_route`) has no retry loop for DRT-1231
+  stops, unlike the first route.
 - `LAST_CYCLES` one status update behind `BLOCK_COUNT` passes in normal
   traffic, since it looks like an output stall (review finding E2); only
   the reads around the resets catch it. Seven values of an eight-trailer
@@ -135,7 +146,11 @@ Known weaknesses and what was not done:
 - `duplicates` lists repeats that the ECO adds: its synthesis script
   repeats the frozen one's settings (flow/synth.tcl is frozen and names its
   top and sources itself), the insertion and route stages share a block of
-  timing reports, and the ECO route's retry loop repeats the frozen one.
+  timing reports, and the ECO route's retry loop repeats the frozen one. The timing ECO stage adds three: its opening
+  lines repeat the repair stage's, its rules for guides and route repeat
+  the first route's with other stage names (one make function could serve
+  both), and its list of the start database's cells repeats the picture
+  script's.
 - doc/integration.rst gives release 1.1's figures (run 9, checked again in
   run E0). Release 1.2's will come from the ECO's release run.
 
