@@ -221,3 +221,25 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 0 markers after 8 iterations (54 min, 14 threads); ``drc`` and ``lvs`` pass
      - 1,915 cells added
      - 53.67%
+   * - :doc:`functional_eco1` F0
+     - release 1.1 (frozen RTL, flow of 4340ee6)
+     - ``make final THREADS=8`` on a new machine, 1 h 22 min; ``sce`` sign-off SIGNOFF PASS, 29 passed
+     - +12.6 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - as release 1.1
+     - none
+     - 0 markers
+     - 6,837.5 cell area (sign-off)
+     - 52.56%
+   * - :doc:`functional_eco1` F
+     - ECO 1 patches of 4340ee6
+     - run E's stages again (figure for figure), then the timing ECO stage (setup -98.3 to +10.0 ps on partly estimated wires); second route running at the record
+     - +10.0 (fix stage, partly estimated)
+     - 0 (fix stage)
+     - +5.1 (FF, fix stage)
+     - 1 delay cell in the fix stage
+     - none
+     - first route 0 markers in 32 min (10 threads)
+     - 1,915 cells added before the fix stage
+     - not measured

@@ -353,6 +353,26 @@ repair and guides figure for figure (setup -532.0 to +0.1 ps and hold
 -70.3 to +12.0 ps on the new paths, 2,057 nets to route with 40,572 guides,
 46,092 kept nets with 426,734) in 10 minutes, and its first detailed route
 went through the same markers as run E's.
+Its first route converged in 32 minutes to 0 markers, and the first final
+stage (``8_3_final``) gave run E's figures: setup -98.3 ps at SS, hold
++4.8 ps at FF, insertion 350.2 ps and skew 116.6 ps.
+
+The timing ECO stage (``8_4_fix``) then gave::
+
+    eco fix: 19 clock gates on eco1_gate_clock, driven from clknet_2_0_0_clk_regs beside clkbuf_4_3_0_clk_regs
+    eco fix: 10 new registers move from clknet_leaf_116_clk_regs to eco1_leaf_clock0, driven from clknet_4_3_0_clk_regs
+    eco fix: 9 new registers move from clknet_leaf_117_clk_regs to eco1_leaf_clock1, driven from clknet_4_1_0_clk_regs
+    eco fix: 43 cells made wider, 35 cells placed, 182 fill cells taken out
+    eco fix: 1 start cells swapped threshold: _66256_
+    eco fix: 393 nets to route, 387 of them lost their wires
+    figure fix_start_setup_wns_slow_ps -98.3      (TNS -1539.5 ps)
+    figure fix_end_setup_wns_slow_ps 10.0         (TNS 0)
+    figure fix_end_hold_wns_fast_ps 5.1
+
+The end figures read the 393 changed nets without wires. The second route
+(``8_4_route``), its DEF pass and the final stage ``8_eco1`` were still
+running when this record was written; no sign-off run has read run F's
+database.
 
 Checks on the inserted database
 -------------------------------

@@ -20,7 +20,7 @@ the releases.
 |---|---|---|---|---|
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) |
-| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | run E (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not run through routing |
+| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E and F (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not run through routing |
 
 **Release 1.1 is signed off; release 1.2 is not.** ECO 1's sources,
 plan, review, patches, flow and sign-off configuration are in place. Run E
@@ -31,8 +31,8 @@ fails on setup (-98.3 ps at SS on the new logic), clock slew and insertion
 on the leaf nets of the new clock gates, slew on new scan inputs, the
 port buffers of the new read OR, and the nets-rerouted goal. A timing ECO
 stage on the finished database (`8_4_fix`) answers all but the last; tried
-on run E's database it reached +10.0 ps at SS on partly estimated wires,
-and it has not yet run through its route and final stage. No clean `make
+in the committed chain (run F) it reached +10.0 ps at SS on partly
+estimated wires; its route and final stage have not finished. No clean `make
 signoff` of both databases has been run.
 
 ## ECO 1: the `LAST_CYCLES` register
@@ -116,8 +116,9 @@ Closed here:
 Open: ECO 1's timing, clock and electrical misses of run E (setup
 -98.3 ps, clock slew 66.4 ps, insertion 350.2 ps and skew 116.6 ps, 43
 slew pins, port buffers on `ahb_hrdata[0..19]`), which the timing ECO
-stage `8_4_fix` is written to close; it has run only on run E's database,
-not through its route and final stage. The nets-rerouted goal (2,747
+stage `8_4_fix` is written to close. In run F it took setup at SS from
+-98.3 ps to +10.0 ps and hold at FF to +5.1 ps on partly estimated wires;
+its route and final stage had not finished when this was written. The nets-rerouted goal (2,747
 against 400) stands in signoff/pending.
 
 Known weaknesses and what was not done:
@@ -197,14 +198,16 @@ broken copy (`-bad`), run on release 1.1's database, and on the ECO's with
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
 
-A clean `make -j2 signoff THREADS=8` is planned to fit in one session:
-release 1.1's flow to `7_eco` takes about 2 h 40 min on eight threads now
-that its ECO stage needs one try (run 9 without its two lost tries), then
-the ECO's build (about 1 h 30 min) runs beside the frozen database's
-sign-off, and the ECO's sign-off beside the frozen database's own checks,
-each about 40 minutes: about 5 h 15 min in all. The thread count stays at
-8 for the whole run, the count with which release 1.1's database was
-rebuilt exactly.
+A clean `make -j2 signoff THREADS=8` is planned to fit in one session with
+margin. Measured on this machine kind: release 1.1's flow to `7_eco` took
+1 h 22 min at eight threads with one ECO try (run F0), its sign-off run
+about 40 minutes at `-j 4`; the ECO's insertion, repair and guides took
+10 minutes and its first detailed route 32 minutes at ten threads (run F).
+With `-j2`, the ECO's build (about 1 h with both routes) runs beside the
+frozen database's sign-off, and the ECO's sign-off beside the frozen
+database's own checks: about 3 h 30 min in all, at eight threads
+throughout, the count with which release 1.1's database was rebuilt
+exactly (runs 9 and F0).
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
