@@ -188,4 +188,7 @@ taken out only under new cells, and the comparison leaves fill out. Timing
 repair may not touch a start cell except by resizing. Goals on the frozen
 check's figures: at most 2,000 cells added and 30 resized, none removed or
 moved, and at most 400 nets rerouted (about 150 start nets gain a load or a
-driver).
+driver). The goals were set before the first run and stay as set. The
+estimate of nets rerouted was wrong: sign-off's figure counts the new nets
+as well (about 1,900), so no route can meet 400; a route that moved no
+other net gave 2,055 (runs/functional_eco1.rst, held-route trial).

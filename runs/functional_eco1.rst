@@ -370,9 +370,59 @@ The timing ECO stage (``8_4_fix``) then gave::
     figure fix_end_hold_wns_fast_ps 5.1
 
 The end figures read the 393 changed nets without wires. The second route
-(``8_4_route``), its DEF pass and the final stage ``8_eco1`` were still
-running when this record was written; no sign-off run has read run F's
-database.
+(``8_4_route``) was still in its first iteration when the machine was lost
+with run F's build folder; no sign-off run has read run F's database.
+
+Run G0: release 1.1 rebuilt again
+---------------------------------
+
+On the next machine ``make final THREADS=8`` at a9e4dc8 rebuilt release
+1.1 in 1 h 6 min (synthesis to ``6_final`` in 38 minutes, the ECO stage in
+one try). The final stage gave run F0's figures (setup +15.5 ps and hold
++4.1 ps, insertion 297.8 ps, skew 65.1 ps). ``signoff run signoff/sce.toml
+-j 4 --out build/signoff/sce-rebuild`` took 25 minutes and gave::
+
+    SIGNOFF PASS sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +12.558 ps at SS and hold +4.106 ps at FF, release 1.1's
+figures.
+
+Held-route trial: what ``nets_rerouted`` counts
+-----------------------------------------------
+
+The detailed router moves neighbouring wires to reach new pins, and wire
+type FIXED or dont_touch does not stop it. A trial script, not part of the
+flow, routed the nets to route with every other wire held: run G's
+``8_2_repair`` went out as DEF; a scratch session read it, decoded each
+routed net's wire (paths, vias, patches and non-default widths) into special
+wires of the same shapes and made those 46,092 nets special; a global route
+of the 2,057 nets to route saw those shapes as blockages (no overflow), and
+the detailed router, 6 threads, 8 iterations, routed them around them::
+
+    markers by iteration: 10933 4452 3702 1745 997 787 665 610 478
+
+A small Python script then spliced the 2,057 routed nets' DEF entries into
+the stage's DEF, and the result was read into a database. On it, sign-off's
+``frozen`` check (``--only frozen,goals`` with the same ``[frozen]`` table,
+``--out`` of its own) gave::
+
+    figures: cells_added=1915 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2055
+
+So ``nets_rerouted`` counts the ECO's new nets too: 2,055 of the 2,057
+routed nets differ from the start database (about 1,900 of them are new),
+and the held route moved no other net. Run E's 2,747 were those nets and
+about 690 neighbours that its router moved. The plan's goal of 400 counted
+only the start nets that gain a load or a driver, so no route can meet it
+(signoff/pending). The same trial on a routed copy of release 1.1 with 115
+nets stripped gave ``nets_rerouted`` 79 (the other 36 came back on the
+same tracks) after 0 markers in 4 iterations.
+
+The held route converged too slowly to replace the flow's route: the 478
+markers after 8 iterations lie between new nets and beside held wires at
+new pins, and a second round that released the 94 held nets the markers
+named stopped in the router (DRT-0218: guides not connected to the
+released nets' pins after a second global route in the same session). The
+scripts were not committed; the flow keeps the route of runs E and F.
 
 Checks on the inserted database
 -------------------------------
