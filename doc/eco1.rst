@@ -177,7 +177,10 @@ ECO method
    change threshold), and places new and wider cells by the tile limit.
    Its changed nets take guides as in step 4, with the first route's
    guides on every other net, and are routed again; the result passes
-   through DEF and the final stage as ``8_eco1``.
+   through DEF and the final stage as ``8_eco1``. As in the first route, a
+   try that stops on a pin without an access point (DRT-1231) starts again
+   from the guide stage with that pin's net taken off and routed with the
+   changed nets, up to four tries.
 
 Targets
 -------

@@ -41,6 +41,33 @@ foreach name $to_route {
   }
 }
 
+# Pins that the router found without an access point in an earlier try of
+# the route after this stage (DRT-1231) are listed in ECO_PINS, one a line.
+# Their nets lose their wires and are routed with the others.
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+  foreach pin [read_lines $::env(ECO_PINS)] {
+    set iterm [$routed_block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set plain [string map {"\\" ""} $pin]
+      set iterm [$routed_block findITerm [string map {[ \\[ ] \\]} $plain]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco guides: pin $pin from $::env(ECO_PINS) is not in the design"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco guides: pin $pin from $::env(ECO_PINS) has no signal net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[lsearch -exact $to_route [$net getName]] < 0} {
+      lappend to_route [$net getName]
+    }
+    puts "eco guides: net [$net getName] of pin $pin is routed again"
+  }
+}
+
 set stripped 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -182,13 +182,20 @@ $(ECO1)/8_4_fix.odb $(ECO1)/8_4_fix_nets.txt &: $(ECO1_STAMPS)/fix.stamp | $(ECO
 	$(ECO1_ENV) ECO_START=$(ECO1_START).odb $(OPENROAD) flow/eco1_fix.tcl > $(ECO1_LOGS)/8_4_fix.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_4_fix.log; exit 1; }
 
+# A try of the second route that stops on a pin without an access point
+# (DRT-1231) is started again from the guide stage, which takes that pin's
+# net off and routes it with the changed nets, up to four tries. The pins
+# found stay listed while the fix stage's database keeps its content.
+ECO1_FIX_PINS := $(ECO1)/eco1_fix_pins.txt
+
 $(ECO1_STAMPS)/fix_guides.stamp: $(ECO1)/8_4_fix.odb FORCE | $(ECO1_STAMPS)
-	$(STAMP) $@ $(ECO1)/8_4_fix.odb $(ECO1)/8_4_fix_nets.txt $(ECO1)/8_2_route.odb flow/eco1_guides.tcl \
-	  flow/platform.tcl flow/figures.tcl
+	touch $(ECO1_FIX_PINS)
+	$(STAMP) $@ $(ECO1)/8_4_fix.odb $(ECO1)/8_4_fix_nets.txt $(ECO1)/8_2_route.odb $(ECO1_FIX_PINS) \
+	  flow/eco1_guides.tcl flow/platform.tcl flow/figures.tcl
 
 $(ECO1)/8_4_guides.odb: $(ECO1_STAMPS)/fix_guides.stamp | $(ECO1_LOGS)
 	THREADS=$(THREADS) BUILD=$(ECO1) ECO_STAGE_IN=8_4_fix ECO_STAGE_OUT=8_4_guides ECO_GUIDES=$(ECO1)/8_2_route.odb \
-	  $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_4_guides.log 2>&1 || \
+	  ECO_PINS=$(ECO1_FIX_PINS) $(OPENROAD) flow/eco1_guides.tcl > $(ECO1_LOGS)/8_4_guides.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_4_guides.log; exit 1; }
 
 $(ECO1_STAMPS)/fix_route.stamp: $(ECO1)/8_4_guides.odb FORCE | $(ECO1_STAMPS)
@@ -199,7 +206,22 @@ $(ECO1)/8_4_route.odb: $(ECO1_STAMPS)/fix_route.stamp | $(ECO1_LOGS)
 	  $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_4_route.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_4_route.log; exit 1; }
 
-$(ECO1_STAMPS)/fix_def.stamp: $(ECO1)/8_4_route.odb FORCE | $(ECO1_STAMPS)
+.PHONY: eco1-fix-route-tries
+eco1-fix-route-tries: $(ECO1)/8_4_fix.odb
+	key=$$(sha256sum $(ECO1)/8_4_fix.odb | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO1)/eco1_fix_pins.key 2>/dev/null)" != "$$key" ]; then \
+	  : > $(ECO1_FIX_PINS); echo "$$key" > $(ECO1)/eco1_fix_pins.key; \
+	else echo "eco1: fix-route pins kept from earlier tries: $$(tr '\n' ' ' < $(ECO1_FIX_PINS))"; fi; \
+	for try in 1 2 3 4; do \
+	  $(MAKE) --no-print-directory $(ECO1)/8_4_route.odb && exit 0; \
+	  cp $(ECO1_LOGS)/8_4_route.log $(ECO1_LOGS)/8_4_route_try$$try.log; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/8_4_route.log | awk '{print $$3}' | sort -u); \
+	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(ECO1_FIX_PINS)) | grep . || true); \
+	  if [ -z "$$new" ]; then echo "eco1: fix-route try $$try failed without a new DRT-1231 pin"; exit 1; fi; \
+	  echo "eco1: fix-route try $$try stopped on $$new"; echo "$$new" >> $(ECO1_FIX_PINS); \
+	done; echo "eco1: four fix-route tries failed"; exit 1
+
+$(ECO1_STAMPS)/fix_def.stamp: eco1-fix-route-tries FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1)/8_4_route.odb flow/eco1_def.tcl flow/platform.tcl
 
 $(ECO1)/8_5_route.odb: $(ECO1_STAMPS)/fix_def.stamp | $(ECO1_LOGS)
