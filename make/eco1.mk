@@ -137,20 +137,26 @@ $(ECO1)/8_2_route.odb: $(ECO1_STAMPS)/route.stamp | $(ECO1_LOGS)
 	  $(OPENROAD) flow/eco1_route.tcl > $(ECO1_LOGS)/8_2_route.log 2>&1 || \
 	  { tail -20 $(ECO1_LOGS)/8_2_route.log; exit 1; }
 
+# Tries of a route: $(1) the database whose content keys the pins list,
+# $(2) the pins list, $(3) the route stage, $(4) the name in messages.
+define eco1_route_tries
+key=$$(sha256sum $(1) | cut -d' ' -f1); \
+if [ "$$(cat $(2).key 2>/dev/null)" != "$$key" ]; then \
+  : > $(2); echo "$$key" > $(2).key; \
+else echo "eco1: $(4) pins kept from earlier tries: $$(tr '\n' ' ' < $(2))"; fi; \
+for try in 1 2 3 4; do \
+  $(MAKE) --no-print-directory $(ECO1)/$(3).odb && exit 0; \
+  cp $(ECO1_LOGS)/$(3).log $(ECO1_LOGS)/$(3)_try$$try.log; \
+  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/$(3).log | awk '{print $$3}' | sort -u); \
+  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(2)) | grep . || true); \
+  if [ -z "$$new" ]; then echo "eco1: $(4) try $$try failed without a new DRT-1231 pin"; exit 1; fi; \
+  echo "eco1: $(4) try $$try stopped on $$new"; echo "$$new" >> $(2); \
+done; echo "eco1: four $(4) tries failed"; exit 1
+endef
+
 .PHONY: eco1-route-tries
 eco1-route-tries:
-	key=$$(sha256sum $(ECO1)/8_1_insert.odb | cut -d' ' -f1); \
-	if [ "$$(cat $(ECO1)/eco1_pins.key 2>/dev/null)" != "$$key" ]; then \
-	  : > $(ECO1_PINS); echo "$$key" > $(ECO1)/eco1_pins.key; \
-	else echo "eco1: pins kept from earlier tries: $$(tr '\n' ' ' < $(ECO1_PINS))"; fi; \
-	for try in 1 2 3 4; do \
-	  $(MAKE) --no-print-directory $(ECO1)/8_2_route.odb && exit 0; \
-	  cp $(ECO1_LOGS)/8_2_route.log $(ECO1_LOGS)/8_2_route_try$$try.log; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/8_2_route.log | awk '{print $$3}' | sort -u); \
-	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(ECO1_PINS)) | grep . || true); \
-	  if [ -z "$$new" ]; then echo "eco1: try $$try failed without a new DRT-1231 pin"; exit 1; fi; \
-	  echo "eco1: try $$try stopped on $$new"; echo "$$new" >> $(ECO1_PINS); \
-	done; echo "eco1: four tries failed"; exit 1
+	$(call eco1_route_tries,$(ECO1)/8_1_insert.odb,$(ECO1_PINS),8_2_route,route)
 
 # FILL, EXTRACTION AND THE TIMING ECO
 # The routed database passes through DEF, and the frozen final stage fills
@@ -208,18 +214,7 @@ $(ECO1)/8_4_route.odb: $(ECO1_STAMPS)/fix_route.stamp | $(ECO1_LOGS)
 
 .PHONY: eco1-fix-route-tries
 eco1-fix-route-tries: $(ECO1)/8_4_fix.odb
-	key=$$(sha256sum $(ECO1)/8_4_fix.odb | cut -d' ' -f1); \
-	if [ "$$(cat $(ECO1)/eco1_fix_pins.key 2>/dev/null)" != "$$key" ]; then \
-	  : > $(ECO1_FIX_PINS); echo "$$key" > $(ECO1)/eco1_fix_pins.key; \
-	else echo "eco1: fix-route pins kept from earlier tries: $$(tr '\n' ' ' < $(ECO1_FIX_PINS))"; fi; \
-	for try in 1 2 3 4; do \
-	  $(MAKE) --no-print-directory $(ECO1)/8_4_route.odb && exit 0; \
-	  cp $(ECO1_LOGS)/8_4_route.log $(ECO1_LOGS)/8_4_route_try$$try.log; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(ECO1_LOGS)/8_4_route.log | awk '{print $$3}' | sort -u); \
-	  new=$$(comm -23 <(echo "$$pins" | sort -u) <(sort -u $(ECO1_FIX_PINS)) | grep . || true); \
-	  if [ -z "$$new" ]; then echo "eco1: fix-route try $$try failed without a new DRT-1231 pin"; exit 1; fi; \
-	  echo "eco1: fix-route try $$try stopped on $$new"; echo "$$new" >> $(ECO1_FIX_PINS); \
-	done; echo "eco1: four fix-route tries failed"; exit 1
+	$(call eco1_route_tries,$(ECO1)/8_4_fix.odb,$(ECO1_FIX_PINS),8_4_route,fix-route)
 
 $(ECO1_STAMPS)/fix_def.stamp: eco1-fix-route-tries FORCE | $(ECO1_STAMPS)
 	$(STAMP) $@ $(ECO1)/8_4_route.odb flow/eco1_def.tcl flow/platform.tcl
