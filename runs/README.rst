@@ -243,3 +243,36 @@ core. The records below give the reports' own lines, the cause and the fix.
      - first route 0 markers in 32 min (10 threads)
      - 1,915 cells added before the fix stage
      - not measured
+   * - :doc:`functional_eco1` G0
+     - release 1.1 (frozen RTL, flow of a9e4dc8)
+     - ``make final THREADS=8`` on a new machine, 1 h 6 min; ``sce`` sign-off SIGNOFF PASS, 29 passed, 25 min at ``-j 4``
+     - +12.6 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - as release 1.1
+     - none
+     - 0 markers
+     - as release 1.1
+     - 52.56%
+   * - :doc:`functional_eco1` held-route trial
+     - run G's ``8_2_repair``, scripts not committed
+     - nets to route routed with every other net held as special wires; ``frozen`` on the spliced result: ``nets_rerouted`` 2,055
+     - not measured
+     - not measured
+     - not measured
+     - as run G
+     - none
+     - 478 markers after 8 iterations (6 threads); not converged
+     - 1,915 cells added
+     - as run G
+   * - :doc:`functional_eco1` G
+     - ECO 1 patches of a9e4dc8, second-route tries of 4694c36
+     - runs E and F's stages again (figure for figure) to the fix stage; second route stopped on DRT-1231 (try 1), then with DRT-0206 on six new nets in its fourth iteration (try 2)
+     - +10.0 (fix stage, partly estimated)
+     - 0 (fix stage)
+     - +5.1 (FF, fix stage)
+     - 1 delay cell in the fix stage
+     - none
+     - first route 0 markers in 39 min (8 threads); second route 4,516, 652, 433, then stopped
+     - 1,915 cells added before the fix stage
+     - not measured

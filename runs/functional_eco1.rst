@@ -424,6 +424,36 @@ named stopped in the router (DRT-0218: guides not connected to the
 released nets' pins after a second global route in the same session). The
 scripts were not committed; the flow keeps the route of runs E and F.
 
+Run G: the ECO again, with retries on the second route (8 threads)
+------------------------------------------------------------------
+
+``make eco1 THREADS=8`` on run G0's ``7_eco`` (scripts of a9e4dc8, the
+second route's tries of 4694c36) repeated run F figure for figure up to
+the fix stage: 2,057 nets to route (142 start nets lost their wires), the
+first route 0 markers in 39 minutes (beside the held-route trial), and
+``8_3_final`` with setup -98.3 ps at SS, hold +4.8 ps at FF, insertion
+350.2 ps and skew 116.6 ps. The fix stage gave run F's lines (19 gates on
+``eco1_gate_clock``, two leaf buffers, 43 cells wider, one threshold swap,
+393 nets to route; setup +10.0 ps and hold +5.1 ps on estimates).
+
+The second route (``8_4_route``) then stopped twice:
+
+- Try 1 stopped at 20% of its first iteration on
+  ``u_timer.g_entry[0].stamp[8]_reg/SI`` (DRT-1231, a pin without an access
+  point). This was run F's apparent stall as well. The new tries loop
+  (4694c36) routed that pin's net, ``u_timer._0540_``, again on try 2,
+  which passed the point.
+- Try 2 went through three iterations (markers 4,516, 652, 433) and stopped
+  in the fourth with DRT-0206 (checkConnectivity error): the router found
+  its own wiring of six new nets (``u_timer._0692_``, ``_0696_``,
+  ``_0723_``, ``_0852_``, ``_0868_``, ``_0874_``) broken, around
+  (81 to 91, 4) um at the south edge where the new logic sits. The tries
+  loop acts only on DRT-1231, so the stage ended there, 31 minutes after it
+  started.
+
+So no database with the timing ECO exists yet, and no sign-off has read
+one. The cause of the broken nets inside the router is not known.
+
 Checks on the inserted database
 -------------------------------
 

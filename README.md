@@ -19,8 +19,8 @@ the releases.
 | release | commit | database | figures from | verdict |
 |---|---|---|---|---|
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
-| 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) |
-| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E and F (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not run through routing |
+| 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) and on two rebuilds on new machines (runs F0, G0) |
+| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not given a routed database (run G: its route stops in the router with DRT-0206) |
 
 **Release 1.1 is signed off; release 1.2 is not.** ECO 1's sources,
 plan, review, patches, flow and sign-off configuration are in place. Run E
@@ -30,10 +30,13 @@ extraction and GDS, and a whole `sce-eco1` sign-off run: 24 checks pass,
 fails on setup (-98.3 ps at SS on the new logic), clock slew and insertion
 on the leaf nets of the new clock gates, slew on new scan inputs, the
 port buffers of the new read OR, and the nets-rerouted goal. A timing ECO
-stage on the finished database (`8_4_fix`) answers all but the last; tried
-in the committed chain (run F) it reached +10.0 ps at SS on partly
-estimated wires; its route and final stage have not finished. No clean `make
-signoff` of both databases has been run.
+stage on the finished database (`8_4_fix`) answers all but the last; in the
+committed chain (runs F and G) it reaches +10.0 ps at SS on partly
+estimated wires, but its route has not finished: in run G it passed a
+DRT-1231 stop on its second try and then stopped with a router error
+(DRT-0206) on six new nets. The nets-rerouted goal of 400 cannot be met by
+any route, since sign-off counts the ECO's new nets too (about 1,900). No
+clean `make signoff` of both databases has been run.
 
 ## ECO 1: the `LAST_CYCLES` register
 
@@ -83,7 +86,7 @@ ECO's column gives run E's finished database and its sign-off run
 | two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | not run | `make pair-timing` |
 | flat timing | equal to sign-off's slack | equal within 0.1 ps | not run | `make flat-timing` |
 | frozen start | ports, pins, pin order, outline and start cells' places kept | not applicable | passes, 5 of 5: 0 removed, 0 moved | sign-off `frozen` |
-| ECO goals | at most 2,000 cells added, none removed or moved, at most 30 resized | not applicable | 1,915 added, none removed or moved; 2,747 nets rerouted against 400 (fails, signoff/pending) | sign-off `goals` |
+| ECO goals | at most 2,000 cells added, none removed or moved, at most 30 resized, at most 400 nets rerouted | not applicable | 1,915 added, none removed or moved; 2,747 nets rerouted against 400 (fails, signoff/pending: the figure counts the new nets, and a trial route that moved no other net gave 2,055) | sign-off `goals` |
 | pin order | equal to release 1.1's | not applicable | not compared: no ECO views written | `diff` of the two `sce_pins.csv` |
 
 Run records are in [runs/](runs/README.rst).
@@ -112,14 +115,25 @@ Closed here:
   hold +4.1 ps at the final stage, insertion 297.8 ps, skew 65.1 ps.
 - The ECO's detailed route converges (run E, 0 markers), since new cells
   keep each tile within 68% of its sites.
+- Release 1.1 rebuilt again on a new machine (run G0, `make final
+  THREADS=8`, 1 h 6 min) and signed off again (SIGNOFF PASS, 29 passed,
+  setup +12.558 ps, hold +4.106 ps).
+- What `nets_rerouted` counts: a trial route that held every other wire
+  gave 2,055 for the 2,057 nets it routed, so the figure counts the new
+  nets, and the plan's goal of 400 (start nets only) cannot be met. The
+  pending row and doc/eco1.rst say so; the goal stays as set.
+- The second route retries DRT-1231 stops as the first does (4694c36);
+  in run G it passed the stop that held run F.
 
 Open: ECO 1's timing, clock and electrical misses of run E (setup
 -98.3 ps, clock slew 66.4 ps, insertion 350.2 ps and skew 116.6 ps, 43
 slew pins, port buffers on `ahb_hrdata[0..19]`), which the timing ECO
-stage `8_4_fix` is written to close. In run F it took setup at SS from
--98.3 ps to +10.0 ps and hold at FF to +5.1 ps on partly estimated wires;
-its route and final stage had not finished when this was written. The nets-rerouted goal (2,747
-against 400) stands in signoff/pending.
+stage `8_4_fix` is written to close. In runs F and G it took setup at SS
+from -98.3 ps to +10.0 ps and hold at FF to +5.1 ps on partly estimated
+wires; its route stopped in run G with DRT-0206 (checkConnectivity error
+on six new nets, cause not found), so no database with the timing ECO has
+been finished or signed off. The nets-rerouted goal (2,747 against 400)
+stands in signoff/pending.
 
 Known weaknesses and what was not done:
 
@@ -133,8 +147,8 @@ Known weaknesses and what was not done:
 - The new flops join the scan chains at the nearest start flop's output;
   two splices are 104.9 um and 148.8 um long (chains 6 and 5, run E).
 - The timing ECO stage's figures read the nets it changes without wires.
-- The timing ECO's route (`8_4_route`) has no retry loop for DRT-1231
-  stops, unlike the first route.
+- The timing ECO's route (`8_4_route`) retries only DRT-1231 stops; the
+  DRT-0206 stop of run G ends the stage.
 - `LAST_CYCLES` one status update behind `BLOCK_COUNT` passes in normal
   traffic, since it looks like an output stall (review finding E2); only
   the reads around the resets catch it. Seven values of an eight-trailer
