@@ -276,3 +276,14 @@ core. The records below give the reports' own lines, the cause and the fix.
      - first route 0 markers in 39 min (8 threads); second route 4,516, 652, 433, then stopped
      - 1,915 cells added before the fix stage
      - not measured
+   * - :doc:`functional_eco1` G, full-reroute trial
+     - as run G; scripts not committed
+     - every signal wire of ``8_4_guides`` taken off and routed again from the guides, DEF pass, final stage, GDS
+     - -35.5 (final stage, extracted)
+     - -0.132
+     - -14.2 (FF, final stage)
+     - as run G
+     - none
+     - 0 markers after 10 iterations (40 min, 12 threads)
+     - as run G
+     - not measured

@@ -454,6 +454,44 @@ The second route (``8_4_route``) then stopped twice:
 So no database with the timing ECO exists yet, and no sign-off has read
 one. The cause of the broken nets inside the router is not known.
 
+Full-reroute trial on run G's fix stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As a trial outside the flow (scratch folder, scripts not committed), every
+signal wire of run G's ``8_4_guides.odb`` was taken off (47,761 nets) and
+``flow/eco1_route.tcl`` routed the whole design from the guides on 12
+threads: 0 markers after ten iterations in 40 minutes::
+
+    markers by iteration: 15259 2701 1960 229 41 13 7 ... 0
+
+The DEF pass, ``flow/final.tcl`` and the GDS stream then ran on it as in
+the flow. The final stage's figures with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-reroute trial
+   * - setup at SS
+     - -35.5 ps (TNS -132.2 ps), all on new logic: ``u_timer.head_stamp[1]_reg``
+       to ``u_timer.young_next_ptr[2..4]_reg`` and ``old_count[3..4]_reg``
+   * - hold at FF
+     - -14.2 ps, ``u_front.hs_bm_wdata[32]_reg`` to the new flop
+       ``u_timer.g_entry[5].stamp[0]_reg``
+   * - ``clk`` insertion and skew at SS
+     - 341.4 ps and 107.9 ps (the fix stage's gate buffer took insertion
+       under 350 ps; skew stays over 80 ps)
+   * - max slew
+     - 39 pins over the limit, 16 of them on ``e_rx_word`` loads, 11 on
+       ``u_timer.status_cycles`` and the scan input of
+       ``u_timer.last_cycles[2]_reg`` (424.8 ps against 320 ps, the long
+       scan splice)
+
+So the fix stage's +10.0 ps on estimated wires became -35.5 ps once the
+changed nets were routed, and rerouting every net moved start paths too
+(new hold and slew misses on start nets). The flow keeps its incremental
+second route; this trial only shows what the fix stage leaves to close.
+
 Checks on the inserted database
 -------------------------------
 

@@ -132,8 +132,13 @@ stage `8_4_fix` is written to close. In runs F and G it took setup at SS
 from -98.3 ps to +10.0 ps and hold at FF to +5.1 ps on partly estimated
 wires; its route stopped in run G with DRT-0206 (checkConnectivity error
 on six new nets, cause not found), so no database with the timing ECO has
-been finished or signed off. The nets-rerouted goal (2,747 against 400)
-stands in signoff/pending.
+been finished or signed off. A trial outside the flow that routed every
+net of the fix stage's database again (0 markers in 40 minutes) read
+-35.5 ps of setup at SS and -14.2 ps of hold at FF on the new logic with
+extracted wires, skew 107.9 ps and 39 slew pins: the fix stage's +10.0 ps
+on estimated wires does not hold once its nets are routed
+(runs/functional_eco1.rst, full-reroute trial). The nets-rerouted goal
+(2,747 against 400) stands in signoff/pending.
 
 Known weaknesses and what was not done:
 
