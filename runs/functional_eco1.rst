@@ -487,6 +487,14 @@ the flow. The final stage's figures with extracted wires:
        ``u_timer.last_cycles[2]_reg`` (424.8 ps against 320 ps, the long
        scan splice)
 
+.. image:: eco1_full_reroute_trial.png
+   :width: 200
+   :alt: the full-reroute trial's layout, new cells marked
+
+The picture (``flow/eco1_picture.tcl`` on the trial's database) marks the
+cells that release 1.1's database lacks: the new logic sits in the
+south-east corner between the SRAM columns and the east edge.
+
 So the fix stage's +10.0 ps on estimated wires became -35.5 ps once the
 changed nets were routed, and rerouting every net moved start paths too
 (new hold and slew misses on start nets). The flow keeps its incremental
