@@ -495,6 +495,24 @@ The picture (``flow/eco1_picture.tcl`` on the trial's database) marks the
 cells that release 1.1's database lacks: the new logic sits in the
 south-east corner between the SRAM columns and the east edge.
 
+A whole sign-off run on the trial's database, with a copy of
+``signoff/sce_eco1.toml`` whose file paths point at it (name
+``sce-eco1-trial``, ``-j 12``, its own ``--out``, no ``--record``), gave
+SIGNOFF FAIL with 26 passed: ``frozen`` (5 of 5), ``drc``, ``lvs``,
+``routing``, ``clocks`` (the clock slew miss of run E is gone), ``equiv``,
+``rtl``, ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``crossings``,
+``power`` (77.6 mW) and ``ir`` among them. It failed:
+
+- ``slack``: setup -35.5 ps at SS (8 endpoints, from
+  ``u_timer.head_stamp[1]_reg``), hold -14.2 ps at FF and -4.8 ps at TT
+  on one scan path, ``u_front.hs_bm_wdata[32]_reg/QN`` to
+  ``u_timer.g_entry[5].stamp[0]_reg/SI``;
+- ``electrical``: 39 slew pins at SS, worst the scan input of
+  ``u_timer.last_cycles[2]_reg`` (0.425 ns against 0.32 ns); the port
+  buffer items pass;
+- ``goals``: 25,349 nets rerouted, since the trial routed every net again;
+- ``record``: the trial's name has no row in runs/signoff.csv, by design.
+
 So the fix stage's +10.0 ps on estimated wires became -35.5 ps once the
 changed nets were routed, and rerouting every net moved start paths too
 (new hold and slew misses on start nets). The flow keeps its incremental

@@ -136,8 +136,10 @@ been finished or signed off. A trial outside the flow that routed every
 net of the fix stage's database again (0 markers in 40 minutes) read
 -35.5 ps of setup at SS and -14.2 ps of hold at FF on the new logic with
 extracted wires, skew 107.9 ps and 39 slew pins: the fix stage's +10.0 ps
-on estimated wires does not hold once its nets are routed
-(runs/functional_eco1.rst, full-reroute trial). The nets-rerouted goal
+on estimated wires does not hold once its nets are routed. A sign-off run
+on that trial database (not recorded) failed only slack, electrical (slew),
+goals and record; clocks, port buffers, drc, lvs, frozen, equiv, rtl and
+gatesim passed (runs/functional_eco1.rst, full-reroute trial). The nets-rerouted goal
 (2,747 against 400) stands in signoff/pending.
 
 Known weaknesses and what was not done:
