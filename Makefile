@@ -165,20 +165,17 @@ $(BUILD)/7_eco.gds: $(STAMPS)/eco_gds.stamp | $(LOGS)
 $(BUILD)/reports/final.png: $(BUILD)/$(FINAL_NAME).odb flow/picture.tcl | $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/6_picture.log
 
-# Both databases are signed off: release 1.1's, which the ECO starts from,
-# and the ECO's (make/eco1.mk). Each step records its failures in a file of
-# its own and never stops the others. With 'make -j2 signoff' the frozen
-# database's sign-off runs while the ECO is built, and its own checks while
-# the ECO is signed off. The two sign-off runs never overlap, since each
-# rewrites its rows of runs/signoff.csv.
+# Sign-off runs the signoff command on the final database, then the project's
+# own checks. Each step records its failures in a file of its own, and the
+# own checks run even when the sign-off run failed.
 SIGNOFF_STATUS := build/signoff-status
-SIGNOFF_STEPS := sce-run sce-checks sce-eco1-run sce-eco1-checks
+SIGNOFF_STEPS := sce-run sce-checks
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 signoff: $(addprefix signoff-,$(SIGNOFF_STEPS))
 	failed=$$(cat $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_STATUS)/$(step).txt)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
-	echo "signoff: both sign-off runs and every own check on both databases passed"
+	echo "signoff: the sign-off run and every own check passed"
 
 signoff-sce-run: final
 	mkdir -p $(SIGNOFF_STATUS)
@@ -250,7 +247,7 @@ cases:
 ci-bench:
 	signoff run signoff/sce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-ci
 
-ci: model-test ci-bench ci-eco1 ci-flow
+ci: model-test ci-bench ci-flow
 
 clean-flow:
 	rm -rf $(STAMPS) $(BUILD)/[2-6]_* $(BUILD)/floorplan_bad.odb

@@ -21,6 +21,7 @@
     "rtl/sce_psum.sv",
     "rtl/sce_output.sv",
     "rtl/sce_core.sv",
+    "rtl/sce_block_timer.sv",
     "rtl/sce.sv"
   ],
   "inc": [],
@@ -67,7 +68,7 @@
       "+test=reset_fclk +case=tests/cases/mixed +seed=4",
       "+test=edges +case=tests/cases/edges +seed=1",
       "+test=edges +case=tests/cases/edges_east_absent +seed=1",
-      "+test=layers +case=tests/cases/layers +seed=1",
+      "+test=layers +case=tests/cases/layers +seed=1 +in_flight +saturation",
       "+test=budget +case=tests/cases/budget +seed=1",
       "+test=ahb +case=tests/cases/mixed +seed=1",
       "+test=faces +case=tests/cases/faces +seed=1",

@@ -587,6 +587,59 @@ def estimate_goal(reports, columns):
     return cycles * columns / pairs
 
 
+# REGISTERS
+# Address: name, access and reset value. ID's reset value follows COLUMNS (id_value).
+REGISTERS = {
+    0x000: ("ID", "RO", None),
+    0x004: ("CONFIG", "RW", 0),
+    0x008: ("CTRL", "RW", 0),
+    0x00C: ("STATUS", "RO", 0),
+    0x010: ("IRQ_STATUS", "W1C", 0),
+    0x014: ("IRQ_ENABLE", "RW", 0),
+    0x018: ("BLOCK_COUNT", "RO", 0),
+    0x01C: ("LAST_TRAILER", "RO", 0),
+    0x020: ("LAST_CYCLES", "RO", 0),
+}
+LINK_FIFO_DEPTH = 4
+LAST_CYCLES_MAX = 0xFFFFF
+BLOCKS_IN_FLIGHT = 17
+
+
+def id_value(columns):
+    check_columns(columns)
+    return 0x5CE00000 | (columns << 4) | LINK_FIFO_DEPTH
+
+
+def block_cycles(header_edge, trailer_edge):
+    """clk cycles from the edge that takes a block header to the edge that takes its trailer, both counted."""
+    if trailer_edge <= header_edge:
+        raise ScenarioError(f"trailer at edge {trailer_edge} does not follow its header at edge {header_edge}")
+    return min(trailer_edge - header_edge + 1, LAST_CYCLES_MAX)
+
+
+def last_cycles(events):
+    """LAST_CYCLES after each trailer, from a trace of (edge, event) with event "header" (block header taken on
+    the input stream), "trailer" (trailer taken on the output stream) or "reset" (compute reset). Blocks end in
+    the order they start, and a compute reset loses every block in flight and sets the value to 0."""
+    starts = []
+    values = []
+    for edge, event in events:
+        if event == "header":
+            starts.append(edge)
+            if len(starts) > BLOCKS_IN_FLIGHT:
+                raise ScenarioError(f"{len(starts)} blocks in flight at edge {edge}, over {BLOCKS_IN_FLIGHT}")
+        elif event == "trailer":
+            if not starts:
+                raise ScenarioError(f"trailer at edge {edge} with no block in flight")
+            values.append(block_cycles(starts.pop(0), edge))
+        elif event == "reset":
+            starts.clear()
+            values.append(0)
+        else:
+            raise ValueError(f"unknown event {event!r}")
+    return values
+
+
 # CASE FILES
 def read_hex(path, count):
     lines = [line.strip() for line in path.read_text().split() if line.strip()]

@@ -440,6 +440,47 @@ def test_throughput_estimate():
     assert model.estimate_block_cycles(2000, 120, 2) == 32000 + 432 + 240 + 20
 
 
+# REGISTERS
+def test_register_map():
+    assert model.REGISTERS[0x020] == ("LAST_CYCLES", "RO", 0)
+    assert [name for name, _, _ in model.REGISTERS.values()][-2:] == ["LAST_TRAILER", "LAST_CYCLES"]
+    assert all(address % 4 == 0 for address in model.REGISTERS)
+    assert model.id_value(2) == 0x5CE00024
+    assert model.id_value(4) == 0x5CE00044
+
+
+def test_last_cycles_overlapping_blocks():
+    events = [(100, "header"), (103, "header"), (110, "header"), (500, "trailer"), (501, "trailer"),
+              (640, "header"), (700, "trailer"), (1000, "trailer")]
+    assert model.last_cycles(events) == [401, 399, 591, 361]
+
+
+def test_last_cycles_saturation():
+    limit = model.LAST_CYCLES_MAX
+    events = [(0, "header"), (150, "header"), (300, "header"), (450, "header"), (0x80000, "header"),
+              (0x100010, "trailer"), (150 + 0xFFFFD, "trailer"), (300 + 0xFFFFE, "trailer"),
+              (450 + 0xFFFFF, "trailer"), (450 + 0xFFFFF + 200, "trailer")]
+    assert model.last_cycles(events) == [limit, 0xFFFFE, 0xFFFFF, limit, 0x8028A]
+    assert model.block_cycles(7, 7 + 2 ** 21) == limit
+    assert model.block_cycles(7, 8) == 2
+
+
+def test_last_cycles_reset_loses_blocks_in_flight():
+    events = [(10, "header"), (20, "header"), (50, "trailer"), (60, "reset"), (70, "header"), (90, "trailer")]
+    assert model.last_cycles(events) == [41, 0, 21]
+
+
+def test_last_cycles_trace_errors():
+    for events in ([(5, "trailer")], [(5, "header"), (5, "trailer")],
+                   [(edge, "header") for edge in range(model.BLOCKS_IN_FLIGHT + 1)]):
+        try:
+            model.last_cycles(events)
+        except model.ScenarioError:
+            continue
+        raise AssertionError(f"{events[:3]} was accepted")
+    assert model.last_cycles([(edge, "header") for edge in range(model.BLOCKS_IN_FLIGHT)]) == []
+
+
 # COMMITTED CASES
 def test_committed_cases_match_model():
     folder = cases.CASE_FOLDER

@@ -70,6 +70,18 @@ module sce #(
   // Chains are stitched in the flow, which replaces these ties.
   assign scan_out = '0;
 
+  // BLOCK TIMER NETS
+  // Each net to the timer is named after the register that drives it, with
+  // underscores for the dots. The name then sorts after the register's own,
+  // so synthesis keeps the register's name and the layout finds it by that.
+  logic       u_cdc_request;
+  logic       u_cdc_acknowledge_synced;
+  logic       u_cdc_answer;
+  logic       u_front_edge_valid;
+  logic       u_front_ready_seen;
+  logic [3:0] u_front_edge_header;
+  logic       u_core_port_valid;
+
   // CONFIGURATION AND STATUS
   logic        cfg_valid;
   logic        cfg_west_present;
@@ -88,6 +100,7 @@ module sce #(
   logic [3:0]  status_last_flags;
   logic        status_done_seen;
   logic [3:0]  status_flags_seen;
+  logic [19:0] cycles_read_data;
 
   sce_ahb #(
     .COLUMNS (COLUMNS)
@@ -114,7 +127,8 @@ module sce #(
     .status_last_number  (status_last_number),
     .status_last_flags   (status_last_flags),
     .status_done_seen    (status_done_seen),
-    .status_flags_seen   (status_flags_seen)
+    .status_flags_seen   (status_flags_seen),
+    .cycles_read_data    (cycles_read_data)
   );
 
   sce_cdc u_cdc (
@@ -137,7 +151,10 @@ module sce #(
     .cfg_east_present    (cfg_east_present),
     .done_valid          (done_valid),
     .done_number         (done_number),
-    .done_flags          (done_flags)
+    .done_flags          (done_flags),
+    .request             (u_cdc_request),
+    .acknowledge_synced  (u_cdc_acknowledge_synced),
+    .answer              (u_cdc_answer)
   );
 
   // HALO LINKS
@@ -398,7 +415,10 @@ module sce #(
     .blk_out_count    (blk_out_count),
     .blk_rows         (blk_rows),
     .blk_take         (blk_take),
-    .blk_release      (blk_release)
+    .blk_release      (blk_release),
+    .u_input_edge_valid  (u_front_edge_valid),
+    .u_input_ready_seen  (u_front_ready_seen),
+    .u_input_edge_header (u_front_edge_header)
   );
 
   // CORE
@@ -435,7 +455,32 @@ module sce #(
     .out_ready     (out_ready),
     .done_valid    (done_valid),
     .done_number   (done_number),
-    .done_flags    (done_flags)
+    .done_flags    (done_flags),
+    .u_output_port_valid (u_core_port_valid)
+  );
+
+  // BLOCK TIMER
+  sce_block_timer u_timer (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .fclk               (fclk),
+    .frst               (frst),
+    .edge_valid         (u_front_edge_valid),
+    .ready_seen         (u_front_ready_seen),
+    .edge_header        (u_front_edge_header),
+    .port_valid         (u_core_port_valid),
+    .out_last           (out_last),
+    .out_ready          (out_ready),
+    .answer             (u_cdc_answer),
+    .request            (u_cdc_request),
+    .acknowledge_synced (u_cdc_acknowledge_synced),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hready         (ahb_hready),
+    .cycles_read_data   (cycles_read_data)
   );
 
 endmodule

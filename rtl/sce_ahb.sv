@@ -30,7 +30,10 @@ module sce_ahb #(
   input  logic [15:0] status_last_number,
   input  logic [3:0]  status_last_flags,
   input  logic        status_done_seen,
-  input  logic [3:0]  status_flags_seen
+  input  logic [3:0]  status_flags_seen,
+
+  // block timer, 0 unless LAST_CYCLES is read
+  input  logic [19:0] cycles_read_data
 );
 
   localparam logic [3:0]  LINK_FIFO_DEPTH = 4'd4;
@@ -174,6 +177,9 @@ module sce_ahb #(
         LAST_TRAILER_INDEX: ahb_hrdata[19:0] = {status_last_flags, status_last_number};
       endcase
     end
+
+    // LAST_CYCLES at 0x020, outside the range decoded above
+    ahb_hrdata[19:0] = ahb_hrdata[19:0] | cycles_read_data;
   end
 
 endmodule

@@ -23,20 +23,22 @@ module sce_cdc (
   output logic        cfg_east_present,
   input  logic        done_valid,
   input  logic [15:0] done_number,
-  input  logic [3:0]  done_flags
+  input  logic [3:0]  done_flags,
+
+  // handshake registers for the block timer
+  output logic        request,              // crosses to clk through u_request_sync
+  output logic        acknowledge_synced,
+  output logic        answer
 );
 
   localparam int STATUS_WIDTH = 42;
 
   // FABRIC SIDE STATE
-  logic                    request;              // crosses to clk through u_request_sync
   logic [2:0]              request_data;         // held while request is high
-  logic                    acknowledge_synced;
   logic [STATUS_WIDTH-1:0] status_capture;
 
   // COMPUTE SIDE STATE
   logic                    acknowledge;          // crosses to fclk through u_acknowledge_sync
-  logic                    answer;
   logic [2:0]              compute_wait;
   logic                    request_synced;
   logic                    take;

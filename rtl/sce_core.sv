@@ -32,7 +32,8 @@ module sce_core #(
   input  logic         out_ready,
   output logic         done_valid,
   output logic [15:0]  done_number,
-  output logic [3:0]   done_flags
+  output logic [3:0]   done_flags,
+  output logic         u_output_port_valid   // for the block timer
 );
 
   // KERNEL MAP
@@ -197,7 +198,8 @@ module sce_core #(
     .out_data   (out_data),
     .out_valid  (out_valid),
     .out_last   (out_last),
-    .out_ready  (out_ready)
+    .out_ready  (out_ready),
+    .port_valid (u_output_port_valid)
   );
 
 endmodule

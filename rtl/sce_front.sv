@@ -81,7 +81,12 @@ module sce_front (
   output logic [8:0]   blk_out_count,
   output logic [127:0] blk_rows,          // bit (z-1)*16 + (y-1)
   input  logic         blk_take,
-  input  logic         blk_release
+  input  logic         blk_release,
+
+  // input edge registers for the block timer
+  output logic         u_input_edge_valid,
+  output logic         u_input_ready_seen,
+  output logic [3:0]   u_input_edge_header
 );
 
   // INPUT STREAM
@@ -114,7 +119,10 @@ module sce_front (
     .head_in_range (head_in_range),
     .head_own      (head_own),
     .head_own_row  (head_own_row),
-    .head_pop      (head_pop)
+    .head_pop      (head_pop),
+    .edge_valid    (u_input_edge_valid),
+    .ready_seen    (u_input_ready_seen),
+    .edge_header   (u_input_edge_header)
   );
 
   // LOADER

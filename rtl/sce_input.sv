@@ -21,7 +21,12 @@ module sce_input (
   output logic         head_in_range,   // y <= 17 and z <= 9
   output logic         head_own,        // y in 1..16 and z in 1..8
   output logic [6:0]   head_own_row,    // (z-1)*16 + (y-1)
-  input  logic         head_pop
+  input  logic         head_pop,
+
+  // edge registers for the block timer
+  output logic         edge_valid,
+  output logic         ready_seen,
+  output logic [3:0]   edge_header
 );
 
   localparam int DEPTH = 4;
@@ -33,11 +38,8 @@ module sce_input (
   // Bits 251:142 are zero in headers and voxels and ignored in weights, so
   // they get no flop.
   logic [141:0] edge_data;
-  logic [3:0]   edge_header;
   logic         edge_last;
-  logic         edge_valid;
   logic         ready_q;
-  logic         ready_seen;
 
   always_ff @(posedge clk) begin
     edge_data   <= in_data[141:0];

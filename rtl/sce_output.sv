@@ -9,7 +9,8 @@ module sce_output (
   output logic [127:0] out_data,
   output logic         out_valid,
   output logic         out_last,
-  input  logic         out_ready
+  input  logic         out_ready,
+  output logic         port_valid
 );
 
   // OUTPUT FIFO
@@ -36,7 +37,6 @@ module sce_output (
 
   // SKID BUFFER
   // Only the port and spare enables see out_ready. The FIFO pops on registered state alone.
-  logic         port_valid;
   logic         spare_valid;
   logic [128:0] spare;
   logic         port_load;

@@ -16,6 +16,9 @@ module sce_tb;
   localparam logic [11:0] IRQ_ENABLE = 12'h014;
   localparam logic [11:0] BLOCK_COUNT = 12'h018;
   localparam logic [11:0] LAST_TRAILER = 12'h01C;
+  localparam logic [11:0] LAST_CYCLES = 12'h020;
+  localparam int IN_FLIGHT = 17;
+  localparam longint SATURATED = 64'hF_FFFF;
 
   // RUN SETTINGS
   string test = "workload";
@@ -24,6 +27,8 @@ module sce_tb;
   int unsigned seed = 1;
   real period_ns = 0.941;
   logic case_loaded = 1'b0;
+  logic in_flight_run = 1'b0;        // +in_flight: empty blocks with the output held, up to the input's stop
+  logic saturation_run = 1'b0;       // +saturation: a block held past 2^20 cycles and its neighbors in count
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -36,6 +41,7 @@ module sce_tb;
   longint cycle = 0;
   int reset_low_edges = 0;           // clk edges with rst_n low, kept until two edges after it rises
   int reset_high_edges = 0;
+  int fabric_resets = 1;
   logic reset_seen = 1'b0;           // the compute reset has acted once
 
   // PORTS
@@ -46,7 +52,8 @@ module sce_tb;
   logic [127:0] out_data;
   logic         out_valid;
   logic         out_last;
-  logic         out_ready = 1'b0;
+  logic         out_ready;
+  logic         out_ready_q = 1'b0;
   logic [143:0] halo_w_tx_data;
   logic         halo_w_tx_valid;
   logic         halo_w_tx_credit;
@@ -142,6 +149,15 @@ module sce_tb;
 
   // RANDOM
   function automatic int unsigned draw(inout logic [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // The stream states are stepped by assignment, not through draw's inout argument. Verilator (5.046, with split
+  // functions) takes a module variable that is only passed as an inout argument for a local, and loses its state.
+  function automatic logic [31:0] next_random(input logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -374,6 +390,14 @@ module sce_tb;
     end
   end
 
+  function automatic logic source_open();
+    if (source_gap == 0) begin
+      return 1'b1;
+    end
+    source_random = next_random(source_random);
+    return source_random % 100 >= source_gap;
+  endfunction
+
   task automatic source_step();
     if (in_valid && in_ready) begin
       if (is_block_header(in_words[source_index])) begin
@@ -394,8 +418,7 @@ module sce_tb;
 
     if (in_valid && !in_ready) begin
       in_valid <= 1'b1;
-    end else if (source_index < in_count && source_index < source_stop &&
-                 (source_gap == 0 || draw(source_random) % 100 >= source_gap)) begin
+    end else if (source_index < in_count && source_index < source_stop && source_open()) begin
       in_valid <= 1'b1;
       in_data <= in_words[source_index][255:0];
       in_last <= in_words[source_index][256];
@@ -416,6 +439,8 @@ module sce_tb;
   logic [31:0] poll_random = 32'h3;
   logic held_valid = 1'b0;
   logic [128:0] held_word = '0;
+  logic sink_hold = 1'b0;            // out_ready low except at the edges in release_edges
+  longint release_edges [$];
 
   always @(posedge clk) begin
     if (reset_seen) begin
@@ -424,6 +449,7 @@ module sce_tb;
   end
 
   task automatic sink_step();
+    logic ready;
     if (held_valid && rst_n && reset_high_edges > 3) begin
       if (out_valid !== 1'b1 || {out_last, out_data} !== held_word) begin
         complain("output word changed or was withdrawn before it moved");
@@ -451,7 +477,403 @@ module sce_tb;
       end
       progress = cycle;
     end
-    out_ready <= sink_stall == 0 || draw(sink_random) % 100 >= sink_stall;
+    ready = 1'b1;
+    if (sink_stall != 0) begin
+      sink_random = next_random(sink_random);
+      ready = sink_random % 100 >= sink_stall;
+    end
+    if (sink_hold) begin
+      while (release_edges.size() != 0 && release_edges[0] <= edge_now()) begin
+        void'(release_edges.pop_front());
+      end
+      ready = release_edges.size() != 0 && release_edges[0] == edge_now() + 1;
+    end
+    out_ready_q <= ready;
+  endtask
+
+  // LAST_CYCLES
+  // The bench counts each block from the ports: a block header that moves pushes its edge, a trailer that moves
+  // pops the oldest one. A read is judged only when the expected value has stood for the status lag (16 fclk
+  // cycles, plus 4 clk cycles from the port to the compute side's register) before the slave took its address
+  // phase. Until then the next trailer is held at the port, so every block's value is read.
+  longint clk_period_ps = 941;
+  longint clk_first_ps = 471;
+  real status_lag_ns = 43.764;
+  longint start_edges [$];           // header edges of the blocks in flight
+  logic [31:0] compute_cycles = '0;  // the compute side's LAST_CYCLES, from the ports
+  logic [31:0] previous_cycles = '0; // its value before the last trailer
+  realtime cycles_changed = 0.0;     // last change of compute_cycles, or last edge of a compute reset
+  realtime fabric_changed = 0.0;     // last release of frst_n
+  realtime trailer_changed = -1.0;   // last trailer that moved
+  int unsigned cycles_version = 0;
+  int unsigned compute_resets = 0;
+  int unsigned headers = 0;
+  int unsigned ends = 0;             // trailers moved
+  int unsigned headers_since_reset = 0;
+  int unsigned ends_since_reset = 0;
+  longint last_header_edge = 0;
+  longint trailer_edges [$];
+  int in_flight_peak = 0;
+  int cycles_low_edges = 0;
+  int cycles_high_edges = 0;
+
+  logic cycles_check = 1'b1;         // read LAST_CYCLES after every block and every reset
+  logic cycles_log = 1'b0;           // print every judged read
+  int judge_pause = 0;
+  logic judge_busy = 1'b0;
+  int unsigned judged = 0;
+  int unsigned judged_resets = 0;
+  int judged_fabric = 1;
+  int judged_reads = 0;
+  int unsigned skipped_blocks = 0;
+  int unsigned update_judged = 0;
+  int unsigned update_either = 0;
+  int unsigned update_behind = 0;
+  int unsigned update_ahead = 0;
+  int unsigned update_skipped = 0;
+  logic hold_trailers = 1'b0;        // trailers stay at the port
+  int burst_left = 0;                // trailers let through without a read between them
+  logic trailer_hold_q = 1'b0;
+
+  // The gate acts on trailers only, so data words keep their own stalls.
+  assign out_ready = out_ready_q && !((trailer_hold_q || hold_trailers) && out_last === 1'b1);
+
+  // Times go through a function argument, since Verilator scales $realtime wrongly inside a longer expression.
+  function automatic longint ps_of(input realtime moment);
+    return longint'($floor(moment * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint edge_now();
+    return (ps_of($realtime) - clk_first_ps) / clk_period_ps;
+  endfunction
+
+  function automatic logic [31:0] block_cycles(input longint first, input longint last);
+    longint count;
+    count = last - first + 1;
+    return count > SATURATED ? 32'(SATURATED) : 32'(count);
+  endfunction
+
+  function automatic realtime settle_time();
+    realtime fabric_settle;
+    fabric_settle = fabric_changed + 3 * 2.5;
+    return (cycles_changed > fabric_settle ? cycles_changed : fabric_settle) + status_lag_ns;
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    now = edge_now();
+
+    // COMPUTE RESET
+    // Blocks in flight are lost, and the compute side's value is 0 from the third edge with rst_n low until the
+    // reset ends at the second edge after it rises.
+    if (!rst_n) begin
+      cycles_low_edges = cycles_low_edges + 1;
+      cycles_high_edges = 0;
+    end else begin
+      cycles_high_edges = cycles_high_edges + 1;
+    end
+    if (cycles_low_edges >= 3 && (!rst_n || cycles_high_edges <= 2)) begin
+      if (cycles_low_edges == 3 && !rst_n) begin
+        compute_resets = compute_resets + 1;
+      end
+      start_edges.delete();
+      headers_since_reset = 0;
+      ends_since_reset = 0;
+      previous_cycles = '0;
+      compute_cycles = '0;
+      cycles_changed = $realtime;
+      cycles_version = cycles_version + 1;
+    end
+    if (rst_n && cycles_high_edges > 2) begin
+      cycles_low_edges = 0;
+    end
+
+    // PORT EVENTS
+    if (in_valid === 1'b1 && in_ready === 1'b1 && in_data[255] && in_data[254:252] == 3'd1) begin
+      start_edges.push_back(now);
+      headers = headers + 1;
+      headers_since_reset = headers_since_reset + 1;
+      last_header_edge = now;
+      if (start_edges.size() > in_flight_peak) begin
+        in_flight_peak = start_edges.size();
+      end
+      if (start_edges.size() > IN_FLIGHT) begin
+        complain($sformatf("%0d blocks in flight, over the %0d allowed", start_edges.size(), IN_FLIGHT));
+      end
+    end
+    if (out_valid === 1'b1 && out_ready === 1'b1 && out_last === 1'b1) begin
+      previous_cycles = compute_cycles;
+      if (start_edges.size() == 0) begin
+        complain($sformatf("trailer moved at edge %0d with no block header in flight", now));
+        compute_cycles = '0;
+      end else begin
+        compute_cycles = block_cycles(start_edges.pop_front(), now);
+      end
+      cycles_changed = $realtime;
+      trailer_changed = $realtime;
+      cycles_version = cycles_version + 1;
+      ends = ends + 1;
+      ends_since_reset = ends_since_reset + 1;
+      trailer_edges.push_back(now);
+      if (burst_left > 0) begin
+        burst_left = burst_left - 1;
+      end
+    end
+    trailer_hold_q <= cycles_check && burst_left == 0 && ends > judged;
+  end
+
+  always @(posedge frst_n) begin
+    fabric_changed = $realtime;
+  end
+
+  // JUDGED READS
+  // LAST_CYCLES is read between two BLOCK_COUNT reads, and when both give one count it must belong to that count's
+  // status update. BLOCK_COUNT takes a trailer as it enters the output FIFO and LAST_CYCLES once it has moved, so
+  // the last block moved at the port is expected. Within the status lag of a trailer, a count without that trailer
+  // must come with the block before it, and a count with it may come with either block.
+  task automatic judge_update(input int unsigned before_id, input int unsigned after_id, input logic [31:0] value,
+                              input int unsigned moved, input logic [31:0] previous, input logic [31:0] latest,
+                              input logic early);
+    int unsigned count;
+    int unsigned lowest;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    count_before = ahb.result_data[before_id];
+    count_after = ahb.result_data[after_id];
+    count = count_before[15:0];
+    lowest = early ? moved - 1 : moved;
+    if (ahb.result_error[before_id] || ahb.result_error[after_id]) begin
+      complain("BLOCK_COUNT read beside LAST_CYCLES got an ERROR response");
+      return;
+    end
+    if (count_before[15:0] != count_after[15:0]) begin
+      update_skipped++;
+      return;
+    end
+
+    if (count < lowest || count > headers_since_reset) begin
+      complain($sformatf("BLOCK_COUNT reads %0d on both sides of LAST_CYCLES, expected %0d to %0d from the trailers moved and the headers taken",
+                         count, lowest, headers_since_reset));
+    end else if (early && count < moved && value !== previous) begin
+      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d, expected %h of block %0d since the compute reset",
+                         value, count, previous, count));
+    end else if (early && value !== previous && value !== latest) begin
+      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d within the status lag of trailer %0d, expected %h or %h",
+                         value, count, moved, previous, latest));
+    end else if (!early && value !== latest) begin
+      complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d, expected %h of block %0d since the compute reset",
+                         value, count, latest, moved));
+    end
+    update_judged++;
+    if (early && count >= moved) begin
+      update_either++;
+    end
+    if (count < moved) begin
+      update_behind++;
+    end
+    if (count > moved) begin
+      update_ahead++;
+    end
+  endtask
+
+  task automatic judge_read();
+    int unsigned id;
+    int unsigned before_id;
+    int unsigned after_id;
+    int unsigned version;
+    int unsigned target;
+    int unsigned resets;
+    int unsigned moved;
+    int fabric;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] ignored;
+    logic error;
+    logic settled;
+    expected = compute_cycles;
+    version = cycles_version;
+    moved = ends_since_reset;
+    target = ends;
+    resets = compute_resets;
+    fabric = fabric_resets;
+    before_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
+    id = ahb.queue_transfer(1'b0, LAST_CYCLES, 32'h0);
+    after_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
+    ahb.wait_transfer(id, value, error);
+    settled = 1'b0;
+    if (error) begin
+      complain("LAST_CYCLES read got an ERROR response");
+    end else if (version != cycles_version || ahb.taken_time[id] < settle_time()) begin
+      complain($sformatf("bench: LAST_CYCLES read after trailer %0d was overtaken by a port event or a reset", target));
+    end else begin
+      settled = 1'b1;
+      if (value !== expected) begin
+        complain($sformatf("LAST_CYCLES reads %h after trailer %0d and compute reset %0d, expected %h", value, target,
+                           resets, expected));
+      end else if (cycles_log) begin
+        $display("INFO LAST_CYCLES %h after trailer %0d", value, target);
+      end
+    end
+    ahb.wait_transfer(after_id, ignored, error);
+    if (settled) begin
+      judge_update(before_id, after_id, value, moved, expected, expected, 1'b0);
+    end
+
+    if (target > judged + 1) begin
+      skipped_blocks = skipped_blocks + (target - judged - 1);
+    end
+    judged = target;
+    judged_resets = resets;
+    judged_fabric = fabric;
+    judged_reads++;
+  endtask
+
+  // Samples while the last trailer is within the status lag. The trailer after it stays at the port until the
+  // judged read, so only the last trailer can be in flight across the crossing.
+  task automatic judge_early();
+    int unsigned before_id;
+    int unsigned id;
+    int unsigned after_id;
+    int unsigned version;
+    int unsigned moved;
+    logic [31:0] previous;
+    logic [31:0] latest;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic error;
+    version = cycles_version;
+    moved = ends_since_reset;
+    previous = previous_cycles;
+    latest = compute_cycles;
+    before_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
+    id = ahb.queue_transfer(1'b0, LAST_CYCLES, 32'h0);
+    after_id = ahb.queue_transfer(1'b0, BLOCK_COUNT, 32'h0);
+    ahb.wait_transfer(after_id, ignored, error);
+    value = ahb.result_data[id];
+    if (version != cycles_version) begin
+      complain("bench: BLOCK_COUNT and LAST_CYCLES reads after a trailer were overtaken by a port event or a reset");
+    end else if (ahb.result_error[id]) begin
+      complain("LAST_CYCLES read got an ERROR response");
+    end else begin
+      judge_update(before_id, after_id, value, moved, previous, latest, ahb.taken_time[id] < settle_time());
+    end
+  endtask
+
+  function automatic logic trailer_pending();
+    return ends == judged + 1 && compute_resets == judged_resets && fabric_resets == judged_fabric &&
+           trailer_changed == cycles_changed && $realtime >= fabric_changed + 3 * 2.5 + status_lag_ns;
+  endfunction
+
+  task automatic judge_cycles();
+    forever begin
+      @(negedge fclk);
+      if (cycles_check && judge_pause == 0 && burst_left == 0 && frst_n && rst_n && ahb.error_seen >= fabric_resets &&
+          (ends != judged || compute_resets != judged_resets || fabric_resets != judged_fabric)) begin
+        judge_busy = 1'b1;
+        if ($realtime >= settle_time()) begin
+          judge_read();
+        end else if (trailer_pending()) begin
+          judge_early();
+        end
+        judge_busy = 1'b0;
+      end
+    end
+  endtask
+
+  // The bench's own reads around a reset must not meet a judged read.
+  task automatic pause_judge();
+    judge_pause++;
+    while (judge_busy) begin
+      @(posedge fclk);
+    end
+  endtask
+
+  task automatic resume_judge();
+    judge_pause--;
+  endtask
+
+  // Holds trailers from the next clk edge on, once every earlier block has been read.
+  task automatic hold_judged();
+    @(negedge clk);
+    hold_trailers = 1'b1;
+    while (ends != judged || compute_resets != judged_resets || judge_busy) begin
+      @(posedge fclk);
+    end
+    pause_judge();
+  endtask
+
+  task automatic wait_edge(input longint target);
+    while (edge_now() + 20000 < target) begin
+      #(period_ns * 10000.0);
+      progress = cycle;
+    end
+    while (edge_now() < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_last_cycles(input string what);
+    while ($realtime < settle_time()) begin
+      @(posedge fclk);
+    end
+    expect_register(LAST_CYCLES, compute_cycles, 32'hFFFF_FFFF, what);
+  endtask
+
+  // Every block read, at the end of a run.
+  task automatic expect_cycles_judged();
+    for (int i = 0; i < 200 && cycles_check && (ends != judged || compute_resets != judged_resets || judge_busy); i++) begin
+      @(posedge fclk);
+    end
+    if (cycles_check && (ends != judged || compute_resets != judged_resets)) begin
+      complain($sformatf("LAST_CYCLES was read after %0d of %0d trailers and %0d of %0d compute resets", judged, ends,
+                         judged_resets, compute_resets));
+    end
+    $display("INFO LAST_CYCLES: %0d trailers, %0d judged reads, %0d blocks passed in bursts, at most %0d blocks in flight",
+             ends, judged_reads, skipped_blocks, in_flight_peak);
+    if (cycles_check && update_judged == 0) begin
+      complain($sformatf("no BLOCK_COUNT, LAST_CYCLES, BLOCK_COUNT sample could be judged, %0d skipped", update_skipped));
+    end
+    $display("INFO same status update: %0d samples judged, %0d with BLOCK_COUNT behind the port, %0d ahead, %0d against either of two blocks within the status lag of a trailer, %0d skipped as BLOCK_COUNT moved between the reads",
+             update_judged, update_behind, update_ahead, update_either, update_skipped);
+  endtask
+
+  // Empty blocks of the bench's own, for a case without neighbors: a header with in_last, answered by the trailer
+  // alone with the block number.
+  task automatic add_empty_block(input logic [15:0] number);
+    logic [259:0] word;
+    logic [131:0] trailer;
+    if (config_value != 0) begin
+      complain("empty blocks of the bench need a case without neighbors");
+    end
+    word = '0;
+    word[256] = 1'b1;
+    word[255] = 1'b1;
+    word[254:252] = 3'd1;
+    word[15:0] = number;
+    trailer = '0;
+    trailer[128] = 1'b1;
+    trailer[15:0] = number;
+    if (block_count < BLOCKS) begin
+      block_start[block_count] = in_count;
+      block_number[block_count] = number;
+      block_output[block_count] = out_count;
+    end
+    in_words[in_count] = word;
+    out_words[out_count] = trailer;
+    in_count++;
+    out_count++;
+    block_count++;
+    expected_last_trailer = {4'b0, number};
+  endtask
+
+  task automatic send_empty_block(input logic [15:0] number, output longint accepted);
+    int unsigned headers_before;
+    headers_before = headers;
+    add_empty_block(number);
+    while (headers == headers_before) begin
+      @(posedge clk);
+    end
+    accepted = last_header_edge;
   endtask
 
   // PORTS IN RESET
@@ -534,8 +956,6 @@ module sce_tb;
     repeat (count) @(posedge fclk);
   endtask
 
-  int fabric_resets = 1;
-
   // Resets are asserted at a random phase of their clock, never on an edge.
   task automatic assert_rst_n();
     logic [31:0] state;
@@ -559,6 +979,7 @@ module sce_tb;
   task automatic pulse_frst_n(input int length);
     logic [31:0] state;
     state = seed * 32'h9E37_79B1 + 32'h7;
+    pause_judge();
     @(posedge fclk);
     #(2.5 * (0.1 + 0.8 * real'(draw(state) % 1000) / 1000.0));
     frst_n = 1'b0;
@@ -566,6 +987,7 @@ module sce_tb;
     fabric_clocks(length);
     #0.6;
     frst_n = 1'b1;
+    resume_judge();
   endtask
 
   task automatic await_fabric_ready();
@@ -593,6 +1015,7 @@ module sce_tb;
     fabric_clocks(40);
     expect_register(BLOCK_COUNT, expected, 32'hFFFF, "BLOCK_COUNT");
     expect_register(LAST_TRAILER, {12'b0, expected_last_trailer}, 32'hF_FFFF, "LAST_TRAILER");
+    expect_last_cycles("LAST_CYCLES with BLOCK_COUNT");
   endtask
 
   // Bit 0 is block done, then overflow, format and either face lost, as the case's trailers carry them.
@@ -619,6 +1042,7 @@ module sce_tb;
     state = seed * 32'h6C07_8965 + 32'h3;
 
     // FABRIC RESET
+    pause_judge();
     if (ahb_hreadyout !== 1'b1) begin
       complain("ahb_hreadyout is not 1 with the slave idle before the test mode reset");
     end
@@ -673,7 +1097,287 @@ module sce_tb;
     if (in_ready !== 1'b1) begin
       complain("in_ready stays low after the test mode resets and a new configuration");
     end
+    resume_judge();
     $display("INFO test mode resets checked at cycle %0d", cycle);
+  endtask
+
+  // READS AROUND A RESET
+  int unsigned ids [$];
+  logic [11:0] addresses [$];
+  longint first_cycle_ps = 0;
+  logic reads_stop = 1'b0;
+  logic [31:0] old_value;
+
+  // LAST_CYCLES ACROSS A COMPUTE RESET
+  // Trailers stay at the port from the cut until the reset has acted, so the fabric side shows the value of the
+  // last trailer, or 0 once a handshake has brought the reset's status. Reads run back to back, LAST_CYCLES
+  // between two BLOCK_COUNT reads, one of them in the first fclk cycle after the reset ends. When both
+  // BLOCK_COUNT reads agree, no status update fell between them, and LAST_CYCLES must match that update.
+  task automatic reset_clk_reads(input int length);
+    longint release_edge_ps;
+    int paused;
+
+    #(period_ns * 0.1);
+    hold_trailers = 1'b1;
+    pause_judge();
+    paused = 0;
+    if ($realtime < settle_time()) begin
+      int stop_before;
+      stop_before = source_stop;
+      source_stop = source_index + 1;
+      while ($realtime < settle_time()) begin
+        @(posedge clk);
+        paused++;
+      end
+      source_stop = stop_before;
+    end
+    old_value = compute_cycles;
+    $display("INFO LAST_CYCLES %h before the compute reset, source paused %0d cycles for it to settle", old_value, paused);
+
+    ids.delete();
+    addresses.delete();
+    first_cycle_ps = 0;
+    reads_stop = 1'b0;
+    fork
+      begin
+        while (!reads_stop) begin
+          @(negedge fclk);
+          if (ahb.waiting() == 0) begin
+            longint next_ps;
+            logic [11:0] address;
+            next_ps = ps_of($realtime) + 1250;
+            address = BLOCK_COUNT;
+            if (first_cycle_ps != 0 && ((next_ps - first_cycle_ps) / 2500) % 2 == 0) begin
+              address = LAST_CYCLES;
+            end
+            ids.push_back(ahb.queue_transfer(1'b0, address, 32'h0));
+            addresses.push_back(address);
+          end
+        end
+      end
+    join_none
+
+    assert_rst_n();
+    clocks(length);
+    // The pin rises 0.3 cycles after this edge, so the reset ends two clk edges from now. The first fclk cycle
+    // after it starts at the next fclk edge (fclk rises at 1.62 ns and every 2.5 ns after).
+    release_edge_ps = ps_of($realtime) + 2 * clk_period_ps;
+    first_cycle_ps = 1620;
+    while (first_cycle_ps < release_edge_ps) begin
+      first_cycle_ps += 2500;
+    end
+    release_rst_n();
+  endtask
+
+  task automatic reset_clk_reads_finish();
+    int first_index;
+    logic zero_seen;
+    while (ps_of($realtime) < first_cycle_ps + 40 * 2500) begin
+      @(posedge fclk);
+    end
+    reads_stop = 1'b1;
+    while (ahb.waiting() != 0 || ahb.completed < ids[ids.size() - 1] + 1) begin
+      @(posedge fclk);
+    end
+
+    first_index = -1;
+    zero_seen = 1'b0;
+    for (int i = 0; i < ids.size(); i++) begin
+      logic [31:0] value;
+      value = ahb.result_data[ids[i]];
+      if (ahb.result_error[ids[i]]) begin
+        complain($sformatf("read of %03h around the compute reset got an ERROR response", addresses[i]));
+      end else if (addresses[i] == BLOCK_COUNT) begin
+        if (zero_seen && value[15:0] != 0) begin
+          complain($sformatf("BLOCK_COUNT reads %0d after it read 0 across the compute reset", value[15:0]));
+        end
+        zero_seen = zero_seen || value[15:0] == 0;
+      end else if (i == 0 || i + 1 >= ids.size() || addresses[i - 1] != BLOCK_COUNT || addresses[i + 1] != BLOCK_COUNT) begin
+        complain("bench: LAST_CYCLES read around the compute reset without BLOCK_COUNT reads on both sides");
+      end else begin
+        logic [15:0] count_before;
+        logic [15:0] count_after;
+        count_before = ahb.result_data[ids[i - 1]][15:0];
+        count_after = ahb.result_data[ids[i + 1]][15:0];
+        if (count_before == count_after && value !== (count_before == 0 ? 32'h0 : old_value)) begin
+          complain($sformatf("LAST_CYCLES reads %h between BLOCK_COUNT reads of %0d around the compute reset, expected %h",
+                             value, count_before, count_before == 0 ? 32'h0 : old_value));
+        end else if (count_before != count_after && value !== old_value && value !== 32'h0) begin
+          complain($sformatf("LAST_CYCLES reads %h while BLOCK_COUNT goes from %0d to %0d around the compute reset, expected %h or 0",
+                             value, count_before, count_after, old_value));
+        end
+        if (ps_of(ahb.taken_time[ids[i]]) == first_cycle_ps + 2500) begin
+          first_index = i;
+          $display("INFO LAST_CYCLES reads %h in the first fclk cycle after the compute reset, BLOCK_COUNT %0d before and %0d after",
+                   value, count_before, count_after);
+        end
+      end
+    end
+    if (first_index < 0) begin
+      complain("bench: no LAST_CYCLES read had its address phase in the first fclk cycle after the compute reset");
+    end
+    if (!zero_seen) begin
+      complain("BLOCK_COUNT does not read 0 within 40 fclk cycles after the compute reset");
+    end
+    if (ahb.result_data[ids[ids.size() - 1]] !== 32'h0 || ahb.result_data[ids[ids.size() - 2]] !== 32'h0) begin
+      complain("LAST_CYCLES or BLOCK_COUNT is not 0 40 fclk cycles after the compute reset");
+    end
+    @(negedge clk);
+    hold_trailers = 1'b0;
+    resume_judge();
+  endtask
+
+  // LAST_CYCLES ACROSS A FABRIC RESET
+  // Trailers stay at the port except one, which moves while frst_n is low, so the compute side's value changes
+  // under the reset. Reads of LAST_CYCLES run back to back into the reset, so the one whose address phase waits
+  // through it is the first one served. From the ERROR response on, LAST_CYCLES and STATUS reads alternate. While
+  // STATUS gives a handshake count of 0, LAST_CYCLES must read 0, and after a handshake the new value.
+  task automatic reset_fclk_reads();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    int unsigned ends_before;
+    int errors_before;
+    realtime moved;
+    realtime released;
+    logic [31:0] state;
+    int error_index;
+    logic [31:0] last_value;
+    logic new_seen;
+
+    hold_judged();
+    old_value = compute_cycles;
+    while (!(out_valid === 1'b1 && out_last === 1'b1)) begin
+      @(posedge clk);
+    end
+    ends_before = ends;
+    errors_before = ahb.error_started;
+
+    ids.delete();
+    addresses.delete();
+    reads_stop = 1'b0;
+    fork
+      begin
+        logic status_next;
+        status_next = 1'b1;
+        while (!reads_stop) begin
+          @(negedge fclk);
+          if (ahb.waiting() == 0) begin
+            logic [11:0] address;
+            address = LAST_CYCLES;
+            if (ahb.error_started > errors_before) begin
+              address = status_next ? STATUS : LAST_CYCLES;
+              status_next = !status_next;
+            end
+            ids.push_back(ahb.queue_transfer(1'b0, address, 32'h0));
+            addresses.push_back(address);
+          end
+        end
+      end
+    join_none
+
+    // FABRIC RESET WITH ONE TRAILER MOVING
+    fabric_clocks(4);
+    state = seed * 32'h2C1B_3C6D + 32'h5;
+    @(posedge fclk);
+    #(2.5 * (0.1 + 0.8 * real'(draw(state) % 1000) / 1000.0));
+    frst_n = 1'b0;
+    fabric_resets++;
+    fabric_clocks(3);
+    @(negedge clk);
+    hold_trailers = 1'b0;
+    while (ends == ends_before) begin
+      @(negedge clk);
+    end
+    hold_trailers = 1'b1;
+    moved = cycles_changed;
+    new_value = compute_cycles;
+    fabric_clocks(3);
+    #0.6;
+    frst_n = 1'b1;
+    released = $realtime;
+    if (released - moved < 4 * period_ns) begin
+      complain("bench: the trailer moved less than 4 clk cycles before frst_n rose");
+    end
+    $display("INFO LAST_CYCLES %h before the fabric reset, %h from the trailer that moved %.1f ns before frst_n rose",
+             old_value, new_value, released - moved);
+
+    while (ahb.error_seen < fabric_resets) begin
+      @(posedge fclk);
+    end
+    fabric_clocks(40);
+    reads_stop = 1'b1;
+    while (ahb.waiting() != 0 || ahb.completed < ids[ids.size() - 1] + 1) begin
+      @(posedge fclk);
+    end
+
+    // The reads up to the ERROR give the old value, the served ones are judged by the STATUS reads around them.
+    error_index = -1;
+    for (int i = 0; i < ids.size(); i++) begin
+      if (ahb.result_error[ids[i]]) begin
+        if (error_index >= 0) begin
+          complain($sformatf("second ERROR response across the fabric reset, at read %0d", i));
+        end
+        error_index = i;
+      end else if (error_index < 0 && ahb.result_data[ids[i]] !== old_value) begin
+        complain($sformatf("LAST_CYCLES reads %h before the fabric reset, expected %h", ahb.result_data[ids[i]], old_value));
+      end
+    end
+    if (error_index < 0 || error_index + 4 >= ids.size() || addresses[error_index + 1] != LAST_CYCLES) begin
+      complain("bench: no LAST_CYCLES read served first after the fabric reset's ERROR response");
+      error_index = ids.size();
+    end else if (ahb.taken_time[ids[error_index + 1]] != ahb.result_time[ids[error_index]]) begin
+      complain("bench: the first LAST_CYCLES read after the fabric reset was not taken in the second ERROR cycle");
+    end else begin
+      $display("INFO LAST_CYCLES read %0d, the first served after the fabric reset, has its address phase taken at %.3f ns",
+               error_index + 1, ahb.taken_time[ids[error_index + 1]]);
+    end
+    new_seen = 1'b0;
+    for (int i = error_index + 1; i < ids.size(); i++) begin
+      if (addresses[i] == LAST_CYCLES) begin
+        int count_before;
+        int count_after;
+        logic [31:0] value;
+        value = ahb.result_data[ids[i]];
+        count_before = -1;
+        count_after = -1;
+        for (int j = i - 1; j > error_index && count_before < 0; j--) begin
+          if (addresses[j] == STATUS) count_before = int'(ahb.result_data[ids[j]][15:8]);
+        end
+        for (int j = i + 1; j < ids.size() && count_after < 0; j++) begin
+          if (addresses[j] == STATUS) count_after = int'(ahb.result_data[ids[j]][15:8]);
+        end
+        if (count_after == 0) begin
+          if (value !== 32'h0) begin
+            complain($sformatf("LAST_CYCLES reads %h after the fabric reset with no handshake completed, expected 0", value));
+          end
+        end else if (count_before >= 1 && ahb.taken_time[ids[i]] >= moved + status_lag_ns) begin
+          if (value !== new_value) begin
+            complain($sformatf("LAST_CYCLES reads %h after the fabric reset and %0d handshakes, expected %h", value,
+                               count_before, new_value));
+          end
+        end else if (value !== 32'h0 && value !== new_value && !(count_before >= 1 && value === old_value)) begin
+          complain($sformatf("LAST_CYCLES reads %h after the fabric reset, STATUS handshake count %0d before and %0d after, expected 0 or %h",
+                             value, count_before, count_after, new_value));
+        end
+        if (new_seen && value === 32'h0 && new_value !== 32'h0) begin
+          complain("LAST_CYCLES reads 0 again after the first handshake that followed the fabric reset");
+        end
+        new_seen = new_seen || (value === new_value && value !== 32'h0);
+        if (i == error_index + 1) begin
+          $display("INFO LAST_CYCLES reads %h in the first cycle served after the fabric reset, STATUS handshake count after it %0d",
+                   value, count_after);
+        end
+        last_value = value;
+      end
+    end
+    if (last_value !== new_value) begin
+      complain($sformatf("LAST_CYCLES reads %h 40 fclk cycles after the fabric reset, expected %h", last_value, new_value));
+    end
+
+    configure();
+    @(negedge clk);
+    hold_trailers = 1'b0;
+    resume_judge();
   endtask
 
   // TESTS
@@ -761,7 +1465,8 @@ module sce_tb;
             complain($sformatf("BLOCK_COUNT reads %0d after %0d", value[15:0], last_count));
           end
           last_count = value[15:0];
-          fabric_clocks(1 + int'(draw(poll_random) % 20));
+          poll_random = next_random(poll_random);
+          fabric_clocks(1 + int'(poll_random % 20));
         end
       end
       begin
@@ -807,7 +1512,7 @@ module sce_tb;
     while (source_index < block_start[cut] + best * int'(1 + seed % 5) / 6) begin
       @(posedge clk);
     end
-    pulse_rst_n(6);
+    reset_clk_reads(6);
 
     // Every block without a trailer is sent again, together with any weight packet between it and the last
     // completed block, since the reset may have cut that packet's writes.
@@ -827,6 +1532,7 @@ module sce_tb;
     epoch = epoch + 1;
     $display("INFO compute reset while offering word %0d of block %0d, resending from word %0d, block %0d",
              source_index, cut, resend_from, resend_index);
+    reset_clk_reads_finish();
     await_done();
     expect_block_count(trailers_since_reset);
   endtask
@@ -842,6 +1548,7 @@ module sce_tb;
     while (trailers < 2 && sink_index < out_count) begin
       @(posedge clk);
     end
+    pause_judge();
 
     // Back-to-back transfers across the reset, so an address phase waits in the first cycle after it.
     for (int i = 0; i < 64; i++) begin
@@ -883,6 +1590,17 @@ module sce_tb;
     expect_register(CTRL, 32'h0, 32'h1, "CTRL after the fabric reset");
     configure();
     expect_register(CONFIG, {30'b0, config_value}, 32'h3, "CONFIG written again");
+    resume_judge();
+
+    // A second fabric reset, with LAST_CYCLES read in the first cycle served after it.
+    while (trailers < block_count / 2 && sink_index < out_count) begin
+      @(posedge clk);
+    end
+    if (sink_index >= out_count) begin
+      complain("no block left for the second fabric reset");
+    end else begin
+      reset_fclk_reads();
+    end
     await_done();
     expect_block_count(block_count);
     expect_register(STATUS, 32'h1, 32'h1, "STATUS configured after the fabric reset");
@@ -901,6 +1619,7 @@ module sce_tb;
     expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
     expect_register(BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT reset");
     expect_register(LAST_TRAILER, 32'h0, 32'hFFFF_FFFF, "LAST_TRAILER reset");
+    expect_register(LAST_CYCLES, 32'h0, 32'hFFFF_FFFF, "LAST_CYCLES reset");
     if (ahb_irq !== 1'b0) begin
       complain("ahb_irq is not 0 after reset");
     end
@@ -934,7 +1653,7 @@ module sce_tb;
     write_register(12'h020, 32'hFFFF_FFFF);
     write_register(12'h7FC, 32'hFFFF_FFFF);
     write_register(12'hFFC, 32'hFFFF_FFFF);
-    expect_register(12'h020, 32'h0, 32'hFFFF_FFFF, "unmapped 020");
+    expect_register(LAST_CYCLES, 32'h0, 32'hFFFF_FFFF, "LAST_CYCLES after a write of ones before any block");
     expect_register(12'h100, 32'h0, 32'hFFFF_FFFF, "unmapped 100");
     expect_register(12'h7FC, 32'h0, 32'hFFFF_FFFF, "unmapped 7FC");
     expect_register(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unmapped FFC");
@@ -993,6 +1712,15 @@ module sce_tb;
       complain("ahb_irq stays high after every bit was cleared");
     end
     expect_register(BLOCK_COUNT, block_count, 32'hFFFF, "BLOCK_COUNT after the clears");
+
+    // LAST_CYCLES IS READ ONLY
+    if (compute_cycles == 0) begin
+      complain("bench: the last block's LAST_CYCLES is 0, so a write of ones to it would go unseen in its low bits");
+    end
+    write_register(LAST_CYCLES, 32'hFFFF_FFFF);
+    expect_last_cycles("LAST_CYCLES after a write of ones");
+    write_register(LAST_CYCLES, 32'h0);
+    expect_last_cycles("LAST_CYCLES after a write of 0");
   endtask
 
   task automatic run_config();
@@ -1042,6 +1770,107 @@ module sce_tb;
     test_mode_resets();
   endtask
 
+  // IN-FLIGHT LIMIT
+  // Empty blocks back to back with the output held, until the input stops taking them. Then the trailers leave
+  // one at a time with a read after each, except for one burst of 8 back to back.
+  task automatic run_in_flight();
+    int stalled;
+    int unsigned ends_before;
+    cycles_log = 1'b1;
+    sink_hold = 1'b1;
+    release_edges.delete();
+    ends_before = ends;
+    for (int i = 0; i < 40; i++) begin
+      add_empty_block(16'hA000 + 16'(i));
+    end
+    stalled = 0;
+    while (stalled < 300 && source_index < in_count) begin
+      @(posedge clk);
+      stalled = in_valid === 1'b1 && in_ready !== 1'b1 ? stalled + 1 : 0;
+    end
+    if (stalled < 300) begin
+      complain("the input took all 40 empty blocks with the output held");
+    end
+    progress = cycle;
+    $display("INFO input stopped with %0d blocks in flight and the output held", start_edges.size());
+    sink_hold = 1'b0;
+    while (ends < ends_before + 6) begin
+      @(posedge clk);
+    end
+    while (ends != judged || judge_busy) begin
+      @(posedge fclk);
+    end
+    @(negedge clk);
+    burst_left = 8;
+    while (burst_left != 0) begin
+      @(posedge clk);
+    end
+    $display("INFO burst of 8 trailers ended at edge %0d", trailer_edges[trailer_edges.size() - 1]);
+    await_done();
+    expect_block_count(block_count);
+    cycles_log = 1'b0;
+  endtask
+
+  // SATURATION
+  // Block 0 is held past 2^20 cycles. Blocks 1 to 3 start behind it and leave at counts of 0xFFFFE, 0xFFFFF and
+  // 0x100000. Blocks 4 to 6 start while block 0 waits, the last after block 0's count has passed 0xFFFFF.
+  task automatic run_saturation();
+    longint starts [7];
+    longint plan [4];
+    logic [31:0] targets [4];
+    int unsigned ends_before;
+    cycles_log = 1'b1;
+    sink_hold = 1'b1;
+    release_edges.delete();
+    ends_before = ends;
+    send_empty_block(16'hB000, starts[0]);
+    wait_edge(starts[0] + 150);
+    send_empty_block(16'hB001, starts[1]);
+    wait_edge(starts[0] + 300);
+    send_empty_block(16'hB002, starts[2]);
+    wait_edge(starts[0] + 450);
+    send_empty_block(16'hB003, starts[3]);
+    plan[0] = starts[0] + 64'h10_0010;
+    plan[1] = starts[1] + 64'hF_FFFD;
+    plan[2] = starts[2] + 64'hF_FFFE;
+    plan[3] = starts[3] + 64'hF_FFFF;
+    for (int i = 0; i < 4; i++) begin
+      release_edges.push_back(plan[i]);
+      targets[i] = block_cycles(starts[i], plan[i]);
+      if (i > 0 && plan[i] < plan[i - 1] + 100) begin
+        complain("bench: saturation trailers planned less than 100 cycles apart");
+      end
+    end
+    $display("INFO saturation: headers at edges %0d %0d %0d %0d, trailers planned at %0d %0d %0d %0d", starts[0],
+             starts[1], starts[2], starts[3], plan[0], plan[1], plan[2], plan[3]);
+    wait_edge(starts[0] + 64'h8_0000);
+    send_empty_block(16'hB004, starts[4]);
+    wait_edge(starts[0] + 64'hF_FF00);
+    send_empty_block(16'hB005, starts[5]);
+    wait_edge(starts[0] + 64'h10_0002);
+    send_empty_block(16'hB006, starts[6]);
+    if (starts[6] >= plan[0]) begin
+      complain("bench: block 6 started after block 0 left");
+    end
+    wait_edge(plan[3] + 2);
+    progress = cycle;
+    for (int i = 0; i < 4; i++) begin
+      if (trailer_edges.size() < ends_before + i + 1 || trailer_edges[ends_before + i] != plan[i]) begin
+        complain($sformatf("bench: trailer %0d of the saturation run did not move at its planned edge %0d", i, plan[i]));
+      end
+    end
+    $display("INFO saturation: counts %h %h %h %h expected as %h %h %h %h", plan[0] - starts[0] + 1,
+             plan[1] - starts[1] + 1, plan[2] - starts[2] + 1, plan[3] - starts[3] + 1, targets[0], targets[1],
+             targets[2], targets[3]);
+    if (targets[0] != 32'hF_FFFF || targets[1] != 32'hF_FFFE || targets[2] != 32'hF_FFFF || targets[3] != 32'hF_FFFF) begin
+      complain("bench: saturation targets are not 0xFFFFF, 0xFFFFE, 0xFFFFF, 0xFFFFF");
+    end
+    sink_hold = 1'b0;
+    await_done();
+    expect_block_count(block_count);
+    cycles_log = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     int high_ps;
@@ -1053,6 +1882,8 @@ module sce_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    in_flight_run = $test$plusargs("in_flight");
+    saturation_run = $test$plusargs("saturation");
     case_folder = {"tests/cases/", case_name};
     for (int i = 0; i < case_name.len(); i++) begin
       if (case_name[i] == "/") begin
@@ -1065,10 +1896,19 @@ module sce_tb;
     sink_random = 32'h8765_4321 ^ (seed * 32'h1010_1010);
     // A pair takes two cycles in each of 16 / COLUMNS passes; the limits allow for several times that.
     cycle_limit = 200000 + 4 * longint'(meta[0]) + 8 * longint'(meta[9]) * 16 / longint'(meta[7] == 2 ? 2 : 4);
+    if (in_flight_run) begin
+      cycle_limit += 100000;
+    end
+    if (saturation_run) begin
+      cycle_limit += 1200000;
+    end
     quiet_limit = 30000 + 4 * longint'(meta[9]) * 16 / longint'(meta[7] == 2 ? 2 : 4) / longint'(meta[8] == 0 ? 1 : meta[8]);
 
     high_ps = int'(period_ns * 1000.0) / 2;
     low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk_period_ps = high_ps + low_ps;
+    clk_first_ps = low_ps;
+    status_lag_ns = 16 * 2.5 + 4 * period_ns;
     fork
       forever begin
         #(real'(low_ps) / 1000.0);
@@ -1085,6 +1925,7 @@ module sce_tb;
           fclk = 1'b0;
         end
       end
+      judge_cycles();
     join_none
 
     // Neighbors come up on either side of the block's own release.
@@ -1127,8 +1968,15 @@ module sce_tb;
       end
       default: complain($sformatf("unknown test %s", test));
     endcase
+    if (in_flight_run) begin
+      run_in_flight();
+    end
+    if (saturation_run) begin
+      run_saturation();
+    end
 
     clocks(20);
+    expect_cycles_judged();
     total_errors = errors + ahb_errors + west_errors + east_errors;
     if (total_errors != 0) begin
       finish_failed();

@@ -31,6 +31,8 @@ module sce_tb_ahb (
   int unsigned completed = 0;
   logic [31:0] result_data [int unsigned];
   logic        result_error [int unsigned];
+  realtime     taken_time [int unsigned];     // edge at which the slave took the address phase
+  realtime     result_time [int unsigned];    // edge at which the data phase ended
 
   // BUS PHASES
   logic        address_valid = 1'b0;
@@ -58,7 +60,11 @@ module sce_tb_ahb (
       if (data_valid) begin
         result_data[data_id] = hrdata;
         result_error[data_id] = hresp;
+        result_time[data_id] = $realtime;
         completed = data_id + 1;
+      end
+      if (address_valid) begin
+        taken_time[address_id] = $realtime;
       end
 
       data_valid <= address_valid;
@@ -123,6 +129,10 @@ module sce_tb_ahb (
     wait_transfer(id, data, error);
   endtask
 
+  function automatic int unsigned waiting();
+    return request_write.size();
+  endfunction
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge fclk);
   endtask
@@ -136,6 +146,7 @@ module sce_tb_ahb (
   int edges_low = 0;
   int edges_high = 0;
   int error_seen = 0;
+  int error_started = 0;             // first ERROR cycles seen
   logic taken_in_first = 1'b0;       // an address phase moved in the first ERROR cycle, so the slave serves it
 
   task automatic complain(input string text);
@@ -166,6 +177,7 @@ module sce_tb_ahb (
         AWAIT_ERROR: begin
           if (hreadyout === 1'b0 && hresp === 1'b1) begin
             state = ERROR_SECOND;
+            error_started = error_started + 1;
             taken_in_first = !data_valid && hsel && htrans[1];
           end else if (hreadyout !== 1'b0 || hresp !== 1'b0) begin
             complain($sformatf("no ERROR response after the fabric reset (hreadyout %b hresp %b)", hreadyout, hresp));
