@@ -121,8 +121,11 @@ least four cycles of their clock. A reset of ``clk`` alone loses the blocks
 that were loading or computing. The chip then sends those blocks again from
 their headers. Neighbors do not send their faces again, so a block sent again
 completes with the face-lost flag of that side, and the next blocks pair
-correctly because every face carries its block number. After a reset of
-``fclk`` alone, software writes ``CONFIG`` and sets ``CTRL.configured`` again;
+correctly because every face carries its block number. Each neighbor's link
+acknowledge tells the reset copy the last face that neighbor sent, so no
+block sent again waits for a face that is gone. Blocks that completed before
+the reset still set their ``IRQ_STATUS`` bits. After a reset of ``fclk``
+alone, software writes ``CONFIG`` and sets ``CTRL.configured`` again, and
 computing goes on meanwhile.
 
 Start-up

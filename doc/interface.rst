@@ -7,6 +7,9 @@ asynchronous to ``clk``) runs the AHB-Lite slave. Every number in this
 document is exact unless it is called an estimate. ``COLUMNS`` is 2 in the
 delivered design, chosen from the trial synthesis, and the RTL also builds at
 4; 3 is not allowed because 16 output channels do not divide into 3 columns.
+The crossing between the two clocks and the reset widths below hold for
+``clk`` at 941 ps and ``fclk`` at 2.5 ns. Other periods are outside this
+specification.
 
 Ports
 -----
@@ -155,7 +158,7 @@ Stream handshakes
 
 A word moves on the input stream at a rising edge of ``clk`` at which
 ``in_valid`` and ``in_ready`` are both 1. ``in_ready`` comes from a register,
-so the source may hold ``in_valid`` high and see the word taken at any edge.
+so the source may hold ``in_valid`` high and see the word move at any edge.
 The output stream moves a word at a rising edge at which ``out_valid`` and
 ``out_ready`` are both 1. ``out_valid``, ``out_data`` and ``out_last`` hold
 their values until the word moves. ``out_ready`` may change at any edge.
@@ -241,6 +244,9 @@ Packet rules:
   block ever reads a weight of the next layer.
 - A block header is held until a feature and bitmap buffer pair is free.
   A header with ``in_last`` set is an empty block.
+- A block's header is taken when the loader starts the block, once a buffer
+  pair is free. That can be up to five blocks after the header moved on the
+  input stream. "Taken" has this meaning throughout this document.
 - A voxel word whose y is over 17, whose z is over 9, or which does not
   follow the previous voxel of its block in raster order is dropped and
   sets the block's format flag.
@@ -254,7 +260,7 @@ Packet rules:
   voxel at the same position is out of order.
 - After a reset of the ``clk`` domain the block drops every word until a
   header word arrives. The rest of a packet interrupted by the reset is
-  therefore never taken as a header.
+  therefore never read as a header.
 
 Voxel budget
 ------------
@@ -340,7 +346,12 @@ returns no credit for it.
    * - 136:133
      - data: z of the voxel
    * - 15:0
-     - face start and face end: block number
+     - face start and face end: block number. Link acknowledge: block
+       number of the last face start that the side sent on this link since
+       its own reset, 0 if none
+   * - 16
+     - link acknowledge: 1 if the side has sent a face start on this link
+       since its own reset
    * - others
      - 0
 
@@ -378,22 +389,39 @@ written its row's bitmap line. A block starts computing only when its stream
 has ended, each present side's face has ended or been closed as lost, and the
 previous block has been issued.
 
-Link reset. The first word that a side sends after its ``clk`` reset is a
-link init, in the first cycle after the reset ends; in that cycle the side
-still ignores its receive pins. Until it has received a link init or a link
-acknowledge, a side drops every received word, returns no credit for it and
-counts no received credit.
+Link reset. Count the first ``clk`` edge that samples ``rst_n`` high as edge
+1. A side drives its link init between edges 3 and 4, as the first word it
+sends after the reset. It takes received words from the cycle between edges 2
+and 3 on, and ignores every word that was on its receive pins earlier, so two
+sides released at one edge take each other's init. Until it has received a
+link init or a link acknowledge, a side drops every received word, returns no
+credit for it and counts no received credit.
 
 A side that receives a link init empties its receive FIFO and sets its
 transmit credits to 0, so a credit that arrives in the same cycle is lost. It
 closes any face it was storing from that side as lost and sends a link
 acknowledge two cycles after the init was on its receive pins. It returns no
 credit in the cycle of the acknowledge, and from the next cycle it returns 4
-credits, one a cycle, in place of any credits it still owed. A side that
-receives a link acknowledge returns 4 credits in the same way, unless it has
-received a link init or a link acknowledge since its own reset. A received
-credit counts from the cycle after the init or acknowledge that brought the
-side up.
+credits, one a cycle, in place of any credits it still owed. A credit that it
+decided in the cycle in which the init was on its receive pins still goes out
+in the next cycle, between the init and the acknowledge. The neighbor is not
+up then, so it does not count that credit. A side that receives a link
+acknowledge returns 4 credits, one a cycle, from the third cycle after the
+acknowledge was on its receive pins, unless it has received a link init or a
+link acknowledge since its own reset. A received credit counts from the cycle
+after the init or acknowledge that brought the side up.
+
+A side's transmit credits are 0 from the init that it receives until its
+acknowledge, so every face start that it sent before the acknowledge reached
+the neighbor while that neighbor was in reset or dropping words, and is lost.
+A side that receives a link acknowledge with bit 16 set therefore closes as
+lost every face from that side that it waits for, or waits for later, whose
+block is at or older than the acknowledge's number (as a signed 16-bit
+difference). It stops once the oldest block waiting for that side is newer
+than the number. A received link init leaves this in place, and the side's
+own reset ends it. So a block that the chip sends again after a reset of
+``clk`` alone never waits for a face that the neighbor sent before that
+reset.
 
 After its own reset or a received link init, a side drops received words up
 to the next face start. Each word dropped so returns one credit, as a word
@@ -432,7 +460,7 @@ states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5CE0_0024
+     - 0x5CE0_00C4, C = ``COLUMNS`` (0x5CE0_0024 as delivered)
      - ``COLUMNS`` in bits 7:4, link FIFO depth in bits 3:0
    * - 0x004
      - ``CONFIG``
@@ -468,7 +496,9 @@ states.
      - ``LAST_TRAILER``
      - RO
      - 0
-     - 15:0 block number, 19:16 flags of the last completed block
+     - 15:0 block number, 19:16 flags of the last completed block in the
+       trailer's order (16 overflow, 17 format, 18 west face lost, 19 east
+       face lost)
    * - 0x020
      - ``LAST_CYCLES``
      - RO
@@ -476,15 +506,19 @@ states.
      - 19:0 ``clk`` cycles of the last block whose trailer has moved on the
        output stream
 
+Bits outside the listed fields read 0 and ignore writes.
+
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 Bit 0 of ``IRQ_STATUS`` is set when at least one block has completed since
 the last handshake, and bits 1 to 3 when a completed block carried the
 overflow, format or either face-lost flag. A reset of the compute side
-changes ``BLOCK_COUNT`` but sets nothing. A write of 1 clears a bit, and if a
-set and a clear meet in one cycle, the set wins. ``STATUS``, ``BLOCK_COUNT``,
-``LAST_TRAILER`` and ``LAST_CYCLES`` follow the compute side within 16 ``fclk``
-cycles (13 measured). After ``frst_n`` they read 0 until the first handshake
-completes, and the handshake count starts again from 0.
+changes ``BLOCK_COUNT`` but sets nothing, and a block that completed before
+it still sets its bits. A write of 1 clears a bit, and if a set and a clear
+meet in one cycle, the set wins. A block shows in ``STATUS``,
+``BLOCK_COUNT``, ``LAST_TRAILER`` and ``LAST_CYCLES`` at the latest 16
+``fclk`` cycles after its trailer moves on the output stream. After
+``frst_n`` they read 0 until the first handshake completes, and the
+handshake count starts again from 0.
 
 Block cycle count. A block whose header word moves on the input stream at edge
 ``a`` and whose trailer word moves on the output stream at edge ``b`` gives
@@ -520,9 +554,9 @@ acknowledge brings the status back. The compute side takes a configuration
 only when its ``configured`` bit is 1. Software writes ``CONFIG`` and then
 sets ``CTRL.configured``. After the compute side's reset, ``in_ready`` stays
 low until it has taken a configuration. A block latches the neighbor
-presence of the configuration when its header is taken, so a change of
-``CONFIG`` takes effect from the next block header. ``CONFIG`` must not
-change while a block is loading.
+presence of the configuration when its header is taken, which software
+cannot see. ``CONFIG`` may therefore change only while no block is between
+its header and its trailer on the streams.
 
 Resets
 ------
@@ -541,15 +575,19 @@ straight from the ports.
      - what it keeps
    * - ``rst_n`` alone
      - input, loader, buffers' state, halo links, kernel map, array,
-       psum state, output stream, compute side of the crossing, the
-       block starts and the count of the last block
+       psum state, output stream, the compute side's block count, last
+       trailer and copy of the configuration, the block starts and the
+       count of the last block
      - weight store and buffer contents (their words are written again
-       before they are read), the fabric side and its registers, which
-       hold ``BLOCK_COUNT`` and ``LAST_CYCLES`` until the next handshake
+       before they are read), the handshake and the completions that it
+       has not yet reported, the fabric side and its registers, which
+       hold ``BLOCK_COUNT``, ``LAST_TRAILER`` and ``LAST_CYCLES`` until
+       the next handshake brings 0
    * - ``frst_n`` alone
-     - AHB slave, ``CONFIG``, ``CTRL``, ``IRQ_*``, fabric side of the
-       crossing, so ``BLOCK_COUNT`` and ``LAST_CYCLES`` read 0 until the
-       first handshake
+     - AHB slave, ``CONFIG``, ``CTRL``, ``IRQ_*``, both sides of the
+       handshake and the completions that it has not yet reported, so
+       ``BLOCK_COUNT``, ``LAST_TRAILER`` and ``LAST_CYCLES`` read 0 until
+       the first handshake
      - the compute side and its copy of the configuration, which goes on
        computing, and the block starts and the count of the last block
 
@@ -559,7 +597,8 @@ until the reset ends, ``in_ready``, ``out_valid``, both ``tx_valid``, both
 offered while the logic behind the port is in reset. Words in flight when a
 reset starts are lost. After ``frst_n`` ends, the slave gives one ERROR
 response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in both cycles)
-before it serves transfers. A master whose data phase was waiting on this
+before it serves transfers. The first ERROR cycle begins at the second
+``fclk`` edge that samples ``frst_n`` high. A master whose data phase was waiting on this
 slave during the reset, or whose address phase was taken during it, sees the
 ERROR, so no write is lost with an OKAY. A master with no data phase on this
 slave ignores it. An address phase taken in the second ERROR cycle is served
@@ -618,7 +657,7 @@ Requests that meet
      - the credit counts only if the side was already up; a side that follows
        these rules never sends the two together
    * - pop and a received link init in one cycle
-     - the popped word is older than the init and is taken; the FIFO is then
+     - the popped word is older than the init and is used; the FIFO is then
        emptied and 4 credits are owed
    * - link word arriving with the receive FIFO full
      - a protocol error; the word is dropped without a credit

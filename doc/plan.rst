@@ -204,10 +204,20 @@ of pipeline fill. A block of P pairs and V output voxels therefore takes about
 ``2*P*16/COLUMNS + 54*16/COLUMNS + 2*V + 20`` cycles. At two columns, 2,000
 pairs and 120 output voxels that is 32,000 + 432 + 240 + 20 = 32,692 cycles,
 or 16.3 cycles a pair. The locked goal is ``block_cycles * columns /
-block_pairs`` at most 34, which is 32.7 here. Four columns halve the pair term
-and give 32.9; three are not allowed. The kernel map needs two bitmap
-reads a row pair and one cycle a pair, so it runs ahead of the array through
-the pair FIFO for any block of more than about 1.2 pairs an output voxel.
+block_pairs`` at most 34, which is 32.7 here. Here ``block_cycles`` is the
+mean interval between the trailers of consecutive blocks sent back to back,
+as the testbench measures it on the workload. Four columns halve the pair
+term and give 32.9; three are not allowed.
+
+The kernel map makes two bitmap reads a row pair and so issues one row pair
+every two cycles. Each own row has 9 row pairs, so a pass takes at least
+about 18 cycles for every occupied own row. With R occupied own rows the
+estimate is therefore ``max(2*P, 18*R)*16/COLUMNS + 54*16/COLUMNS + 2*V + 20``
+cycles, and the array sets the time only for blocks with more than about 9
+pairs for each occupied own row. Sparser blocks are bound by the kernel map,
+and for them the estimate is a lower bound. The workload of the locked
+goal has about 2,000 pairs in 28 to 34 occupied own rows a block and is
+bound by the array.
 
 Units
 -----
