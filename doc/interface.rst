@@ -435,7 +435,8 @@ low for 4 cycles the internal reset lasts at least three. The rules hold for
 either side reset alone and for both with releases any number of cycles
 apart, and no credit is lost or created. They are model-checked in
 ``formal/halo_link.m`` (``make model``), which leaves out cycle timing, the
-send queue and block-number matching, and uses a FIFO of 2 words.
+send queue and the matching of faces to waiting blocks, uses a FIFO of 2
+words, and counts block numbers modulo 8.
 
 A side whose neighbor is absent (``CONFIG``) sends no face and does not wait
 for one. Its link still sends a link init after reset. The chip ties an absent
@@ -516,9 +517,11 @@ changes ``BLOCK_COUNT`` but sets nothing, and a block that completed before
 it still sets its bits. A write of 1 clears a bit, and if a set and a clear
 meet in one cycle, the set wins. A block shows in ``STATUS``,
 ``BLOCK_COUNT``, ``LAST_TRAILER`` and ``LAST_CYCLES`` at the latest 16
-``fclk`` cycles after its trailer moves on the output stream. After
-``frst_n`` they read 0 until the first handshake completes, and the
-handshake count starts again from 0.
+``fclk`` cycles after its trailer moves on the output stream. The handshake
+goes on through a reset of ``clk`` alone, and ``STATUS`` bit 0 then reads 0
+from the first handshake in that reset until the compute side has taken a
+configuration again. After ``frst_n`` they read 0 until the first handshake
+completes, and the handshake count starts again from 0.
 
 Block cycle count. A block whose header word moves on the input stream at edge
 ``a`` and whose trailer word moves on the output stream at edge ``b`` gives

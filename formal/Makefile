@@ -2,7 +2,7 @@ RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 2
 BUILD := ../build/formal
-VARIANTS := 1 2 3 4 5 6 7
+VARIANTS := 1 2 3 4 5 6 7 8 9
 
 .PHONY: model halo_link variants
 

@@ -1,7 +1,7 @@
 const
   DEPTH: 2;            -- receive FIFO words, smallest size at which credits and words cross
   FACE_DATA_MAX: 2;    -- data words a face at most
-  BLOCKS: 2;           -- face start block numbers are counted modulo this
+  BLOCKS: 8;           -- block numbers modulo this, over twice RESETS, the widest gap compared
   WIRE: 4;             -- items in flight one way, the sender waits when full
   RESETS: 3;           -- resets over both sides in one run
 
@@ -13,6 +13,8 @@ const
   --   5 credits returned ahead of the acknowledge
   --   6 a received init keeps the transmit credits
   --   7 a received init keeps the receive FIFO
+  --   8 an acknowledge carries the face start before its last one
+  --   9 an acknowledge carries the next face start
   VARIANT: 0;
 
 type
@@ -30,6 +32,7 @@ type
     kind: kind_t;
     block: block_t;
     index: index_t;
+    has_block: boolean;      -- acknowledge: block is the last face start sent
   end;
 
   wire_t: record
@@ -53,11 +56,19 @@ type
     -- face sender
     send_block: block_t;
     send_index: index_t;     -- words of the current face sent so far
+    started: boolean;        -- face start sent since own reset
     sent_word: boolean;      -- a credited word left since the last quiet point
+    -- lost-face bound
+    bound_set: boolean;
+    bound: block_t;          -- awaited faces at or older than this are lost
     -- face consumer
     face_open: boolean;
     open_block: block_t;
     open_index: index_t;
+    -- record of lost face starts, for the checks only
+    tracking: boolean;       -- own reset alone so far
+    lost_set: boolean;
+    lost: block_t;           -- newest face start lost since own reset
   end;
 
 var
@@ -97,11 +108,55 @@ begin
   return count_kind(w, false, kind) > 0;
 end;
 
+-- Block numbers compare as a signed difference, as the receiver compares
+-- them modulo 2^16.
+function newer(block: block_t; reference: block_t): boolean;
+var
+  difference: block_t;
+begin
+  difference := (block + BLOCKS - reference) % BLOCKS;
+  return difference > 0 & difference < BLOCKS / 2;
+end;
+
+function last_start(var me: side_t): block_t;
+begin
+  if me.send_index != 0 then
+    return me.send_block;
+  else
+    return (me.send_block + BLOCKS - 1) % BLOCKS;
+  end;
+end;
+
+function next_start(var me: side_t): block_t;
+begin
+  if me.send_index != 0 then
+    return (me.send_block + 1) % BLOCKS;
+  else
+    return me.send_block;
+  end;
+end;
+
 procedure wire_put(var w: wire_t; kind: kind_t; block: block_t; index: index_t);
 begin
   w.slot[w.count].kind := kind;
   w.slot[w.count].block := block;
   w.slot[w.count].index := index;
+  w.count := w.count + 1;
+end;
+
+procedure wire_put_ack(var w: wire_t; var me: side_t);
+begin
+  w.slot[w.count].kind := LINK_ACK;
+  w.slot[w.count].has_block := me.started;
+  if me.started then
+    if VARIANT = 8 then
+      w.slot[w.count].block := (last_start(me) + BLOCKS - 1) % BLOCKS;
+    elsif VARIANT = 9 then
+      w.slot[w.count].block := next_start(me);
+    else
+      w.slot[w.count].block := last_start(me);
+    end;
+  end;
   w.count := w.count + 1;
 end;
 
@@ -157,6 +212,79 @@ begin
   me.pending := me.pending + 1;
 end;
 
+-- While tracking, words are lost in the order they were sent, so the last
+-- face start lost is the newest.
+procedure note_lost(var me: side_t; word: item_t);
+begin
+  if me.tracking & word.kind = FACE_START then
+    me.lost_set := true;
+    me.lost := word.block;
+  end;
+end;
+
+procedure note_fifo_lost(var me: side_t);
+begin
+  for i: 0 .. DEPTH - 1 do
+    if i < me.fifo_count then
+      note_lost(me, me.fifo[i]);
+    end;
+  end;
+end;
+
+procedure note_wire_lost(var me: side_t; var w: wire_t);
+begin
+  for i: 0 .. WIRE - 1 do
+    if i < w.count then
+      note_lost(me, w.slot[i]);
+    end;
+  end;
+end;
+
+procedure stop_tracking(var me: side_t);
+begin
+  me.tracking := false;
+  me.lost_set := false;
+  undefine me.lost;
+end;
+
+procedure shift_block(var block: block_t; offset: block_t);
+begin
+  block := (block + BLOCKS - offset) % BLOCKS;
+end;
+
+-- Numbers from one sender are kept relative to its send_block, so states
+-- that differ only by an offset are one state. Only differences are compared.
+procedure rebase(s: side_id);
+var
+  offset: block_t;
+begin
+  offset := side[s].send_block;
+  side[s].send_block := 0;
+  for i: 0 .. WIRE - 1 do
+    if i < wire[s].count then
+      if is_face_word(wire[s].slot[i].kind) | (wire[s].slot[i].kind = LINK_ACK & wire[s].slot[i].has_block) then
+        shift_block(wire[s].slot[i].block, offset);
+      end;
+    end;
+  end;
+  alias receiver: side[other(s)] do
+    for i: 0 .. DEPTH - 1 do
+      if i < receiver.fifo_count then
+        shift_block(receiver.fifo[i].block, offset);
+      end;
+    end;
+    if receiver.face_open then
+      shift_block(receiver.open_block, offset);
+    end;
+    if receiver.bound_set then
+      shift_block(receiver.bound, offset);
+    end;
+    if receiver.lost_set then
+      shift_block(receiver.lost, offset);
+    end;
+  end;
+end;
+
 procedure close_face(var me: side_t);
 begin
   me.face_open := false;
@@ -180,6 +308,9 @@ begin
     me.send_block := (me.send_block + 1) % BLOCKS;
   end;
   me.send_index := 0;
+  me.started := false;
+  me.bound_set := false;
+  undefine me.bound;
   close_face(me);
 end;
 
@@ -193,6 +324,7 @@ begin
     side[s].send_index := 0;
     side[s].sent_word := false;
     reset_side(side[s]);
+    stop_tracking(side[s]);
     wire[s].count := 0;
     undefine wire[s].slot;
   end;
@@ -205,6 +337,10 @@ ruleset s: side_id do
   -- Words in flight toward a side that enters reset arrive while it lasts and
   -- are lost. The word in the side's own output register is lost too; any
   -- tail of its outgoing wire may be cut, which covers that and more.
+  -- A side tracks the face starts it loses from its reset up to the
+  -- acknowledge, unless the neighbor resets meanwhile or its last init is
+  -- still to arrive. Words sent before the neighbor's own reset can wait in
+  -- the FIFO until that init empties it.
 
   ruleset keep: wire_count_t do
     rule "reset"
@@ -214,10 +350,18 @@ ruleset s: side_id do
       cover "reset while the neighbor is in reset" side[other(s)].in_reset;
       cover "reset while a face is open" side[other(s)].face_open;
       resets_left := resets_left - 1;
-      side[s].in_reset := true;
-      reset_side(side[s]);
+      alias me: side[s]; neighbor: side[other(s)] do
+        stop_tracking(neighbor);
+        stop_tracking(me);
+        me.tracking := !neighbor.in_reset & !neighbor.send_init & !wire_has(wire[other(s)], LINK_INIT);
+        note_fifo_lost(me);
+        note_wire_lost(me, wire[other(s)]);
+        me.in_reset := true;
+        reset_side(me);
+      end;
       wire_keep(wire[s], keep);
       wire_keep(wire[other(s)], 0);
+      rebase(s);
     end;
   end;
 
@@ -237,6 +381,7 @@ ruleset s: side_id do
     side[s].in_reset & wire[other(s)].count > 0
   ==>
   begin
+    note_lost(side[s], wire[other(s)].slot[0]);
     wire_take(wire[other(s)]);
   end;
 
@@ -254,7 +399,7 @@ ruleset s: side_id do
     !side[s].in_reset & !side[s].send_init & side[s].send_ack & wire[s].count < WIRE
   ==>
   begin
-    wire_put(wire[s], LINK_ACK, 0, 0);
+    wire_put_ack(wire[s], side[s]);
     side[s].send_ack := false;
   end;
 
@@ -279,6 +424,9 @@ ruleset s: side_id do
         wire_put(wire[s], kind, me.send_block, me.send_index);
         me.credits := me.credits - 1;
         me.sent_word := true;
+        if kind = FACE_START then
+          me.started := true;
+        end;
         if kind = FACE_END then
           me.send_block := (me.send_block + 1) % BLOCKS;
           me.send_index := 0;
@@ -286,6 +434,7 @@ ruleset s: side_id do
           me.send_index := me.send_index + 1;
         end;
       end;
+      rebase(s);
     end;
   end;
 
@@ -319,7 +468,9 @@ ruleset s: side_id do
       case LINK_INIT:
         cover "init empties a FIFO that holds words" me.fifo_count > 0;
         cover "init cuts an open face" me.face_open;
+        cover "init while a bound is held" me.bound_set;
         if VARIANT != 7 then
+          note_fifo_lost(me);
           fifo_flush(me);
         end;
         if VARIANT != 6 then
@@ -341,15 +492,34 @@ ruleset s: side_id do
           me.granted := true;
         end;
 
+        -- lost face starts covered by the bound
+        if me.tracking then
+          cover "acknowledge after a lost face start" me.lost_set;
+          assert !me.lost_set | (word.has_block & !newer(me.lost, word.block)) "face start lost before the acknowledge newer than its bound";
+        end;
+        stop_tracking(me);
+
+        if word.has_block then
+          me.bound_set := true;
+          me.bound := word.block;
+        end;
+
       else
         if !me.up then
-          -- not counted by either side
+          note_lost(me, word);
         elsif me.drop_to_start & word.kind != FACE_START then
           cover "tail of a cut face dropped" true;
           if VARIANT != 2 then
             give_back(me);
           end;
         else
+          if word.kind = FACE_START & me.bound_set then
+            cover "face start kept after a bound" true;
+            if newer(word.block, me.bound) then
+              me.bound_set := false;
+              undefine me.bound;
+            end;
+          end;
           me.drop_to_start := false;
           fifo_push(me, word);
         end;
@@ -421,6 +591,18 @@ begin
          end;
 end;
 
+function first_start(var sender: side_t; var w: wire_t): block_t;
+begin
+  for i: 0 .. WIRE - 1 do
+    if i < w.count then
+      if w.slot[i].kind = FACE_START then
+        return w.slot[i].block;
+      end;
+    end;
+  end;
+  return next_start(sender);
+end;
+
 cover "settled with words in flight both ways"
   settled() & count_kind(wire[0], true, CREDIT) > 0 & count_kind(wire[1], true, CREDIT) > 0;
 
@@ -438,4 +620,12 @@ ruleset s: side_id do
 
   invariant "no credit owed beyond the FIFO"
     side[s].fifo_count + side[s].pending <= DEPTH;
+
+  -- Face starts come in increasing order, so only the first to come is held
+  -- against the bound, which ends when that one is kept. The bound's effect
+  -- on the blocks that await faces is left out with block matching. A
+  -- sender's numbers run on across its own reset, so a bound kept too long
+  -- is not seen here.
+  invariant "bound older than the next face start to come"
+    side[s].bound_set -> newer(first_start(side[other(s)], wire[other(s)]), side[s].bound);
 end;

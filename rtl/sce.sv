@@ -52,6 +52,7 @@ module sce #(
   // RESETS
   logic rst;
   logic frst;
+  logic compute_frst;                  // frst in the clk domain, for the crossing
 
   sce_reset_sync u_rst_sync (
     .clk       (clk),
@@ -65,6 +66,13 @@ module sce #(
     .rst_n     (frst_n),
     .test_mode (test_mode),
     .rst       (frst)
+  );
+
+  sce_reset_sync u_compute_frst_sync (
+    .clk       (clk),
+    .rst_n     (frst_n),
+    .test_mode (test_mode),
+    .rst       (compute_frst)
   );
 
   // Chains are stitched in the flow, which replaces these ties.
@@ -136,6 +144,7 @@ module sce #(
     .frst                (frst),
     .clk                 (clk),
     .rst                 (rst),
+    .compute_frst        (compute_frst),
     .config_west_present (config_west_present),
     .config_east_present (config_east_present),
     .config_configured   (config_configured),

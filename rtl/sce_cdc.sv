@@ -4,6 +4,7 @@ module sce_cdc (
   input  logic        frst,
   input  logic        clk,
   input  logic        rst,
+  input  logic        compute_frst,         // frst synchronized to clk
 
   // fabric side
   input  logic        config_west_present,
@@ -39,7 +40,6 @@ module sce_cdc (
 
   // COMPUTE SIDE STATE
   logic                    acknowledge;          // crosses to fclk through u_acknowledge_sync
-  logic [2:0]              compute_wait;
   logic                    request_synced;
   logic                    take;
   logic [2:0]              config_capture;
@@ -104,30 +104,21 @@ module sce_cdc (
   assign status_flags_seen  = status_capture[41:38];
 
   // REQUEST SYNCHRONIZER
+  // The compute side's half of the handshake and the events that it has not
+  // yet sent are reset by frst, through its clk copy, and run through rst.
+  // A reset of clk alone then neither cuts a handshake nor loses a completion.
   sce_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (compute_frst),
     .d   (request),
     .q   (request_synced)
   );
 
-  // COMPUTE RESTART
-  // Hold off the first answer after rst. An acknowledge cut short by rst may
-  // still be captured on the fclk side, and the held status must not change
-  // under that capture.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      compute_wait <= 3'd7;
-    end else if (compute_wait != 3'd0) begin
-      compute_wait <= compute_wait - 3'd1;
-    end
-  end
-
   // ACKNOWLEDGE PHASES
-  assign take = request_synced & ~answer & ~acknowledge & (compute_wait == 3'd0);
+  assign take = request_synced & ~answer & ~acknowledge;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (compute_frst) begin
       answer      <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -175,7 +166,7 @@ module sce_cdc (
   // Events of the answer cycle itself go to the next handshake, together
   // with the block count that they advance.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (compute_frst) begin
       done_seen  <= 1'b0;
       flags_seen <= '0;
     end else if (answer) begin
@@ -188,9 +179,11 @@ module sce_cdc (
   end
 
   // ACKNOWLEDGE DATA
-  // No reset, so that rst never changes the bus under a capture on the fclk
-  // side. It is read only after an acknowledge has loaded it.
-  assign configured_next = cfg_valid | config_capture[2];
+  // No reset, so that a reset never changes the bus under a capture on the
+  // fclk side. It is read only after an acknowledge has loaded it. An answer
+  // in rst reports the configuration as cleared, since rst keeps cfg_valid
+  // low.
+  assign configured_next = ~rst & (cfg_valid | config_capture[2]);
 
   always_ff @(posedge clk) begin
     if (answer) begin

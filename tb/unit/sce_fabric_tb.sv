@@ -23,6 +23,7 @@ module sce_fabric_tb;
   logic frst_n = 1'b0;
   logic rst;
   logic frst;
+  logic compute_frst;
 
   int seed = 1;
   int errors = 0;
@@ -70,6 +71,13 @@ module sce_fabric_tb;
     .rst_n     (frst_n),
     .test_mode (1'b0),
     .rst       (frst)
+  );
+
+  sce_reset_sync u_compute_frst_sync (
+    .clk       (clk),
+    .rst_n     (frst_n),
+    .test_mode (1'b0),
+    .rst       (compute_frst)
   );
 
   // DEVICE UNDER TEST
@@ -133,7 +141,8 @@ module sce_fabric_tb;
     .status_last_number  (status_last_number),
     .status_last_flags   (status_last_flags),
     .status_done_seen    (status_done_seen),
-    .status_flags_seen   (status_flags_seen)
+    .status_flags_seen   (status_flags_seen),
+    .cycles_read_data    (20'd0)
   );
 
   sce_cdc u_cdc (
@@ -141,6 +150,7 @@ module sce_fabric_tb;
     .frst                (frst),
     .clk                 (clk),
     .rst                 (rst),
+    .compute_frst        (compute_frst),
     .config_west_present (config_west_present),
     .config_east_present (config_east_present),
     .config_configured   (config_configured),
@@ -546,12 +556,15 @@ module sce_fabric_tb;
     rst_rise_time = $realtime;
   end
 
+  // frst clears the events not yet sent, so no word is compared across it. A
+  // word taken at the edge that starts frst is cleared at the next one and is
+  // not checked.
   always @(posedge frst) begin
     snapshot_previous = 1'b0;
   end
 
   always @(negedge fclk) begin
-    if (snapshot_check && status_update) begin
+    if (snapshot_check && status_update && !frst) begin
       logic [3:0] flags_expected;
       snapshots++;
       if (status_block_count == 16'd0) begin
@@ -591,7 +604,7 @@ module sce_fabric_tb;
   int compute_answer = 0;
 
   logic rst_last = 1'b0;
-  logic frst_last = 1'b0;
+  logic compute_frst_last = 1'b0;
 
   always @(posedge clk) begin
     if (rst && !rst_last && monitors_on && u_cdc.request !== 1'bx) begin
@@ -603,11 +616,13 @@ module sce_fabric_tb;
     rst_last <= rst;
   end
 
-  always @(posedge fclk) begin
-    if (frst && !frst_last && monitors_on && u_cdc.acknowledge !== 1'bx) begin
+  // The clk copy of frst resets the compute half of the handshake before frst
+  // reaches the fabric half, so the phase is taken there.
+  always @(posedge clk) begin
+    if (compute_frst && !compute_frst_last && monitors_on && u_cdc.acknowledge !== 1'bx) begin
       fabric_phase[{u_cdc.request, u_cdc.acknowledge}]++;
     end
-    frst_last <= frst;
+    compute_frst_last <= compute_frst;
   end
 
   // RESET DRIVERS
