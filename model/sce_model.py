@@ -23,6 +23,7 @@ KIND_BLOCK = 1
 LINK_DATA = 0
 LINK_FACE_START = 1
 LINK_FACE_END = 2
+LINK_ACK = 4
 
 FLAG_OVERFLOW = 1
 FLAG_FORMAT = 2
@@ -124,6 +125,12 @@ def face_end_word(number):
 
 def face_data_word(y, z, channels):
     return (LINK_DATA << 137) | (z << 133) | (y << 128) | pack_channels(channels)
+
+
+def link_ack_word(last_start=None):
+    if last_start is None:
+        return LINK_ACK << 137
+    return (LINK_ACK << 137) | (1 << 16) | (last_start & 0xFFFF)
 
 
 # OUTPUT STREAM WORDS
@@ -325,10 +332,22 @@ def receive_faces(blocks, side, words):
     oldest = 0
     state = "idle"
     target = None
+    bound = None
 
     def close_lost(block):
         block.flags |= LOST_FLAG[side]
         block.face_closed[side] = True
+
+    # Faces up to the bound were sent before the neighbor's acknowledge and are lost.
+    def close_to_bound():
+        nonlocal oldest, bound
+        if bound is None or state == "storing":
+            return
+        while oldest < len(waiting) and signed16(waiting[oldest].number - bound) <= 0:
+            close_lost(waiting[oldest])
+            oldest += 1
+        if oldest < len(waiting):
+            bound = None
 
     for word in words:
         kind = link_type(word)
@@ -339,6 +358,7 @@ def receive_faces(blocks, side, words):
                 close_lost(target)
                 oldest += 1
             state = "idle"
+            close_to_bound()
             number = word & 0xFFFF
             while state == "idle":
                 if oldest == len(waiting):
@@ -370,8 +390,14 @@ def receive_faces(blocks, side, words):
                 oldest += 1
             state = "idle"
 
+        elif kind == LINK_ACK:
+            if word & (1 << 16):
+                bound = word & 0xFFFF
+
         else:
-            raise ScenarioError("link init and acknowledge words are not part of a scenario")
+            raise ScenarioError("link init words are not part of a scenario")
+
+    close_to_bound()
 
 
 # BUFFERS

@@ -404,6 +404,32 @@ def test_face_start_inside_face_loses_it():
     assert [(report.flags, report.pairs) for report in result.blocks] == [(model.FLAG_WEST_LOST, 2), (0, 2)]
 
 
+def test_acknowledge_bound_closes_lost_faces():
+    generator = random.Random(27)
+    weights = random_weights(generator)
+    blocks = []
+    for number in (0xFFFE, 0xFFFF, 0x0000, 0x0001, 0x0002):
+        blocks.append((number, {(0, 5, 5): random_channels(generator), (-1, 5, 5): random_channels(generator)}))
+    stream = weight_packet(weights, 4)
+    for number, voxels in blocks:
+        stream += block_packet(number, voxels)
+    lost = model.FLAG_WEST_LOST
+
+    # bound alone
+    west = [model.link_ack_word(), model.link_ack_word(0xFFFF)]
+    result = model.run(stream, west, [], 1, 4, cross_check=True)
+    assert [(report.number, report.flags, report.pairs) for report in result.blocks] == \
+        [(0xFFFE, lost, 1), (0xFFFF, lost, 1)]
+    assert result.pending_blocks == 3
+
+    # faces after the bound
+    west += face("west", 0x0000, blocks[2][1]) + face("west", 0x0001, blocks[3][1])
+    result = model.run(stream, west, [], 1, 4, cross_check=True)
+    assert [(report.number, report.flags, report.pairs) for report in result.blocks] == \
+        [(0xFFFE, lost, 1), (0xFFFF, lost, 1), (0x0000, 0, 2), (0x0001, 0, 2)]
+    assert result.pending_blocks == 1
+
+
 def test_absent_side_sends_and_takes_nothing():
     generator = random.Random(26)
     weights = random_weights(generator)

@@ -175,6 +175,8 @@ module sce #(
   logic         w_rx_pop;
   logic         w_link_init;
   logic         w_link_up;
+  logic         w_bound_load;
+  logic [15:0]  w_bound_number;
   logic         e_tx_push;
   logic [143:0] e_tx_word;
   logic         e_tx_ready;
@@ -183,45 +185,51 @@ module sce #(
   logic         e_rx_pop;
   logic         e_link_init;
   logic         e_link_up;
+  logic         e_bound_load;
+  logic [15:0]  e_bound_number;
 
   sce_halo_link u_halo_w (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .tx_data    (halo_w_tx_data),
-    .tx_valid   (halo_w_tx_valid),
-    .tx_credit  (halo_w_tx_credit),
-    .rx_data    (halo_w_rx_data),
-    .rx_valid   (halo_w_rx_valid),
-    .rx_credit  (halo_w_rx_credit),
-    .push       (w_tx_push),
-    .push_word  (w_tx_word),
-    .push_ready (w_tx_ready),
-    .pop_valid  (w_rx_valid),
-    .pop_word   (w_rx_word),
-    .pop        (w_rx_pop),
-    .link_init  (w_link_init),
-    .link_up    (w_link_up)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .tx_data      (halo_w_tx_data),
+    .tx_valid     (halo_w_tx_valid),
+    .tx_credit    (halo_w_tx_credit),
+    .rx_data      (halo_w_rx_data),
+    .rx_valid     (halo_w_rx_valid),
+    .rx_credit    (halo_w_rx_credit),
+    .push         (w_tx_push),
+    .push_word    (w_tx_word),
+    .push_ready   (w_tx_ready),
+    .pop_valid    (w_rx_valid),
+    .pop_word     (w_rx_word),
+    .pop          (w_rx_pop),
+    .link_init    (w_link_init),
+    .link_up      (w_link_up),
+    .bound_load   (w_bound_load),
+    .bound_number (w_bound_number)
   );
 
   sce_halo_link u_halo_e (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .tx_data    (halo_e_tx_data),
-    .tx_valid   (halo_e_tx_valid),
-    .tx_credit  (halo_e_tx_credit),
-    .rx_data    (halo_e_rx_data),
-    .rx_valid   (halo_e_rx_valid),
-    .rx_credit  (halo_e_rx_credit),
-    .push       (e_tx_push),
-    .push_word  (e_tx_word),
-    .push_ready (e_tx_ready),
-    .pop_valid  (e_rx_valid),
-    .pop_word   (e_rx_word),
-    .pop        (e_rx_pop),
-    .link_init  (e_link_init),
-    .link_up    (e_link_up)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .tx_data      (halo_e_tx_data),
+    .tx_valid     (halo_e_tx_valid),
+    .tx_credit    (halo_e_tx_credit),
+    .rx_data      (halo_e_rx_data),
+    .rx_valid     (halo_e_rx_valid),
+    .rx_credit    (halo_e_rx_credit),
+    .push         (e_tx_push),
+    .push_word    (e_tx_word),
+    .push_ready   (e_tx_ready),
+    .pop_valid    (e_rx_valid),
+    .pop_word     (e_rx_word),
+    .pop          (e_rx_pop),
+    .link_init    (e_link_init),
+    .link_up      (e_link_up),
+    .bound_load   (e_bound_load),
+    .bound_number (e_bound_number)
   );
 
   // BUFFER MACROS
@@ -382,6 +390,8 @@ module sce #(
     .w_rx_word        (w_rx_word),
     .w_rx_pop         (w_rx_pop),
     .w_link_init      (w_link_init),
+    .w_bound_load     (w_bound_load),
+    .w_bound_number   (w_bound_number),
     .e_tx_push        (e_tx_push),
     .e_tx_word        (e_tx_word),
     .e_tx_ready       (e_tx_ready),
@@ -389,6 +399,8 @@ module sce #(
     .e_rx_word        (e_rx_word),
     .e_rx_pop         (e_rx_pop),
     .e_link_init      (e_link_init),
+    .e_bound_load     (e_bound_load),
+    .e_bound_number   (e_bound_number),
     .wt_we            (wt_we),
     .wt_addr          (wt_addr),
     .wt_wdata         (wt_wdata),

@@ -25,6 +25,8 @@ module sce_front (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         w_rx_pop,
   input  logic         w_link_init,
+  input  logic         w_bound_load,
+  input  logic [15:0]  w_bound_number,
 
   // east link
   output logic         e_tx_push,
@@ -36,6 +38,8 @@ module sce_front (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         e_rx_pop,
   input  logic         e_link_init,
+  input  logic         e_bound_load,
+  input  logic [15:0]  e_bound_number,
 
   // weight store write port
   output logic         wt_we,
@@ -237,6 +241,8 @@ module sce_front (
     .rx_word       ({e_rx_word[139:0], w_rx_word[139:0]}),
     .rx_pop        (rx_pop),
     .link_init     ({e_link_init, w_link_init}),
+    .bound_load    ({e_bound_load, w_bound_load}),
+    .bound_number  ({e_bound_number, w_bound_number}),
     .oldest_buf    (oldest_buf),
     .wait_west     (wait_west),
     .wait_east     (wait_east),

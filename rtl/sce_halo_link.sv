@@ -18,7 +18,9 @@ module sce_halo_link (
   output logic [143:0] pop_word,
   input  logic         pop,
   output logic         link_init,
-  output logic         link_up
+  output logic         link_up,
+  output logic         bound_load,       // received acknowledge names a last face start
+  output logic [15:0]  bound_number
 );
 
   localparam logic [2:0] TYPE_START = 3'd1;
@@ -42,6 +44,8 @@ module sce_halo_link (
   logic [2:0]   credits_q;
   logic [2:0]   pending_q;
   logic         link_init_q;
+  logic         start_sent_q;   // a face start has moved on tx_data since reset
+  logic [15:0]  start_number_q; // block number of the last one
 
   logic [2:0]   rx_type;
   logic         rx_word;
@@ -123,6 +127,12 @@ module sce_halo_link (
   assign link_init = link_init_q;
   assign link_up   = up_q;
 
+  // LOST-FACE BOUND
+  // An acknowledge with bit 16 set names the last face start that the
+  // neighbor sent before our init reached it. Those faces are lost.
+  assign bound_load   = rx_ack & rx_data_q[16];
+  assign bound_number = rx_data_q[15:0];
+
   // CREDITS
   // A received init always finds the link past its init cycle, because the
   // pin flops are still closed then, so the acknowledge goes out at once and
@@ -162,7 +172,20 @@ module sce_halo_link (
   // TRANSMIT
   assign send_face = ~rx_init & (credits_q != 3'd0) & ~queue_empty;
   assign send_any  = init_pending_q | rx_init | send_face;
-  assign link_word = {4'b0, (init_pending_q ? TYPE_INIT : TYPE_ACK), 137'b0};
+  assign link_word = init_pending_q ? {4'b0, TYPE_INIT, 137'b0} :
+                                      {4'b0, TYPE_ACK, 120'b0, start_sent_q, start_number_q};
+
+  // Credits are 0 from a received init to our acknowledge, so the last face
+  // start recorded here is the last one sent before the init arrived.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_sent_q   <= 1'b0;
+      start_number_q <= '0;
+    end else if (send_face && queue_head[139:137] == TYPE_START) begin
+      start_sent_q   <= 1'b1;
+      start_number_q <= queue_head[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,6 +9,8 @@ module sce_halo_store (
   input  logic [1:0][139:0] rx_word,
   output logic [1:0]        rx_pop,
   input  logic [1:0]        link_init,
+  input  logic [1:0]        bound_load,       // acknowledge with a lost-face bound
+  input  logic [1:0][15:0]  bound_number,
 
   // buffer state
   input  logic              oldest_buf,
@@ -144,6 +146,57 @@ module sce_halo_store (
     end
   end
 
+  // LOST-FACE BOUND
+  // Every awaited face of a block at or older than the bound was sent before
+  // the neighbor's acknowledge and is closed as lost. The bound ends once the
+  // awaited block is newer, so a wrap of the block number never reaches it.
+  // It is compared one cycle ahead, like a face start.
+  logic [1:0]  bound_valid_q;
+  logic [15:0] bound_q [2];
+  logic [1:0]  bound_covers_q;
+  logic [1:0]  bound_compared_q;
+  logic [1:0]  bound_check;
+  logic [1:0]  bound_close;
+  logic [1:0]  bound_clear;
+
+  for (genvar s = 0; s < 2; s++) begin : g_bound
+    logic [15:0] difference [2];
+    logic [1:0]  covers;
+
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign difference[b] = number[b] - bound_q[s];
+      assign covers[b]     = difference[b][15] | (difference[b] == 16'd0);
+    end
+
+    always_ff @(posedge clk) begin
+      bound_covers_q[s] <= covers[target_buf[s]];
+    end
+
+    assign bound_check[s] = bound_valid_q[s] & bound_compared_q[s] & target_valid[s];
+    assign bound_close[s] = bound_check[s] & bound_covers_q[s] & (side_state[s] != STORE);
+    assign bound_clear[s] = bound_check[s] & ~bound_covers_q[s];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bound_valid_q[s] <= 1'b0;
+        bound_q[s]       <= '0;
+      end else if (bound_load[s]) begin
+        bound_valid_q[s] <= 1'b1;
+        bound_q[s]       <= bound_number[s];
+      end else if (bound_clear[s]) begin
+        bound_valid_q[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bound_compared_q <= '0;
+    end else begin
+      bound_compared_q <= bound_valid_q & ~bound_load & ~close & ~{2{number_load}};
+    end
+  end
+
   // LINE CHECK
   // The line check is registered the same way, which costs a data word one
   // cycle at the head. A stale result cannot be wrong: while a face is stored,
@@ -195,6 +248,12 @@ module sce_halo_store (
         close[s]      = (side_state[s] == STORE);
         close_lost[s] = 1'b1;
         side_next[s]  = IDLE;
+      end else if (bound_close[s]) begin
+        // A close by the bound takes the cycle alone, so it never meets a pop
+        // or a face start decision.
+        close[s]      = 1'b1;
+        close_lost[s] = 1'b1;
+        close_buf[s]  = target_buf[s];
       end else if (rx_valid[s]) begin
         case (side_state[s])
 
