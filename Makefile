@@ -232,8 +232,10 @@ pair:
 	mkdir -p $(SIM)
 	$(VERILATOR) --top-module sce_pair_tb --Mdir $(SIM)/pair -o pair tb/models/kit_cells.sv $(RTL_FILES) \
 	  tb/sce_tb_ahb.sv tb/sce_tb_link.sv tb/sce_pair_tb.sv > $(SIM)/pair.log 2>&1 || { tail -20 $(SIM)/pair.log; exit 1; }
-	$(SIM)/pair/pair +period_ns=0.941 | tee $(SIM)/pair_run.log | tail -3
-	grep -qx "BENCH PASS" $(SIM)/pair_run.log && ! grep -q "BENCH FAIL" $(SIM)/pair_run.log
+	for test in resets row; do \
+	  $(SIM)/pair/pair +test=$$test +period_ns=0.941 | tee $(SIM)/pair_$$test.log | tail -3; \
+	  grep -qx "BENCH PASS" $(SIM)/pair_$$test.log && ! grep -q "BENCH FAIL" $(SIM)/pair_$$test.log || exit 1; \
+	done
 
 model:
 	$(MAKE) -C formal model

@@ -71,7 +71,7 @@
       "+test=layers +case=tests/cases/layers +seed=1 +in_flight +saturation",
       "+test=budget +case=tests/cases/budget +seed=1",
       "+test=ahb +case=tests/cases/mixed +seed=1",
-      "+test=faces +case=tests/cases/faces +seed=1",
+      "+test=faces +case=tests/cases/faces +seed=1 +irq_reset",
       "+test=config +case=tests/cases/mixed +seed=1",
       "+test=reset_clk +case=tests/cases/faces +seed=5"
     ]

@@ -96,7 +96,9 @@ Runs
      - ``mixed``
      - ``rst_n`` alone in mid-block; the source keeps sending the cut
        packet; a word offered in the first cycle after the reset; blocks sent
-       again and checked
+       again and checked. A block sent again at or before the number in a
+       neighbor's link acknowledge must carry that side's face-lost flag, and
+       its data values are not compared
    * - ``test=reset_fclk``
      - ``mixed``
      - ``frst_n`` alone in mid-traffic with an AHB access in the first cycle
@@ -120,7 +122,11 @@ Runs
    * - ``test=faces``
      - ``faces``
      - east face ahead of and interleaved with the west face (R1); old and
-       new face numbers (lost flags); reserved link types
+       new face numbers (lost flags); reserved link types; then the
+       ``+irq_reset`` phase: a block with the format flag completes and
+       ``rst_n`` falls 0 to 38 cycles after its trailer moves, in three
+       rounds at shifted start times. After each reset and 17 ``fclk``
+       cycles ``IRQ_STATUS`` must read 0x5 and ``ahb_irq`` must have risen
    * - ``test=config``
      - ``mixed``
      - block 0 in the first cycle after configuration (R3); ``frst_n`` then
@@ -129,8 +135,21 @@ Runs
 
 The neighbors compare every credited word that the block sends with its
 expected place in the faces, including words that a receiver would drop
-before a face start. After the block's reset, a neighbor that finishes a face
-cut by it waits for all four credits to return before its next face.
+before a face start. Every link acknowledge of the block must carry the last
+face start that it sent on that link, and the neighbors' acknowledges carry
+theirs. After the block's reset, a neighbor finishes a face cut by it, once
+all four credits have returned, and sends no face twice.
+
+The two-copy test (``make pair``) joins two blocks by their halo links. Its
+``resets`` run resets each side alone and both with release offsets in
+mid-face. Its ``row`` run has both neighbors present on both copies, the
+outer ones played by the testbench, and resets copy B alone while copy A is
+ahead: A has sent B the face of block 3, and waits with a weight header, or
+in a second case with blocks 3 and 4 loaded, for B's faces. B's blocks 1 and
+2 are held at its output before the reset and sent again after it. Every
+block of both copies must end within 60,000 cycles, B's blocks up to A's
+acknowledged number with the west face-lost flag, and every other block with
+the flags of its faces.
 
 The last run in ``design.json`` is ``test=reset_clk`` on the ``faces`` case,
 in which a neighbor must finish a face that the block's reset cut.
@@ -138,8 +157,7 @@ in which a neighbor must finish a face that the block's reset cut.
 Block cycle count
 -----------------
 
-ECO 1 adds ``LAST_CYCLES`` (:doc:`eco1`), which the testbench checks against
-its own count at the ports. A block header of kind 1 that moves pushes its
+The testbench checks ``LAST_CYCLES`` against its own count at the ports. A block header of kind 1 that moves pushes its
 edge into a queue, and a trailer that moves takes the oldest edge. A block
 whose header moves at edge ``a`` and whose trailer moves at edge ``b`` must
 read ``b - a + 1``, saturated at 0xFFFFF. A compute reset empties the queue

@@ -29,6 +29,7 @@ module sce_tb;
   logic case_loaded = 1'b0;
   logic in_flight_run = 1'b0;        // +in_flight: empty blocks with the output held, up to the input's stop
   logic saturation_run = 1'b0;       // +saturation: a block held past 2^20 cycles and its neighbors in count
+  logic irq_reset_run = 1'b0;        // +irq_reset: the irq_reset test after the named one
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -131,6 +132,7 @@ module sce_tb;
   int block_start [BLOCKS];          // in.hex index of each block header
   logic [15:0] block_number [BLOCKS];
   int block_output [BLOCKS];         // out.hex index of each block's first word
+  logic [3:0] added_flags [BLOCKS] = '{default: '0};  // face-lost flags beyond the case's, from a compute reset
   logic [31:0] expected_id = '0;
   logic [3:0] expected_flags = '0;
   logic [19:0] expected_last_trailer = '0;
@@ -242,7 +244,10 @@ module sce_tb;
   int          east_errors;
   int unsigned resends = 0;          // compute resets after which the neighbors resend faces
   int unsigned resend_index = 0;
-  logic [15:0] resend_number = '0;
+  logic [16:0] west_acknowledged;
+  logic [16:0] east_acknowledged;
+  int          west_acks;
+  int          east_acks;
   int unsigned west_drain_pause = 0;
   int unsigned east_drain_pause = 0;
   int unsigned west_send_gap = 0;
@@ -277,7 +282,6 @@ module sce_tb;
     .start_number    (west_start_number),
     .resends         (resends),
     .resend_index    (resend_index),
-    .resend_number   (resend_number),
     .drain_pause_pct (west_drain_pause),
     .send_gap_pct    (west_send_gap),
     .start_delay     (west_start_delay),
@@ -286,6 +290,8 @@ module sce_tb;
     .all_sent        (west_all_sent),
     .all_received    (west_all_received),
     .credits_held    (west_credits),
+    .acknowledged    (west_acknowledged),
+    .acks_sent       (west_acks),
     .quiet           (west_quiet),
     .reserved_sent   (west_reserved_sent),
     .errors          (west_errors)
@@ -309,7 +315,6 @@ module sce_tb;
     .start_number    (east_start_number),
     .resends         (resends),
     .resend_index    (resend_index),
-    .resend_number   (resend_number),
     .drain_pause_pct (east_drain_pause),
     .send_gap_pct    (east_send_gap),
     .start_delay     (east_start_delay),
@@ -318,6 +323,8 @@ module sce_tb;
     .all_sent        (east_all_sent),
     .all_received    (east_all_received),
     .credits_held    (east_credits),
+    .acknowledged    (east_acknowledged),
+    .acks_sent       (east_acks),
     .quiet           (east_quiet),
     .reserved_sent   (east_reserved_sent),
     .errors          (east_errors)
@@ -462,9 +469,19 @@ module sce_tb;
       if (sink_index >= out_count) begin
         complain($sformatf("output word beyond the %0d expected: last %b data %032h", out_count, out_last, out_data));
       end else begin
-        if ({out_last, out_data} !== out_words[sink_index][128:0]) begin
+        logic [128:0] expected;
+        expected = out_words[sink_index][128:0];
+        if (trailers < BLOCKS && added_flags[trailers] != 0) begin
+          // A face closed as lost by a compute reset leaves out its halo voxels, so only the word kinds and the
+          // trailer are known.
+          expected[35:32] = expected[35:32] | added_flags[trailers];
+          if (!expected[128]) begin
+            expected[127:0] = out_data;
+          end
+        end
+        if ({out_last, out_data} !== expected) begin
           complain($sformatf("output word %0d is last %b data %032h, expected last %b data %032h", sink_index,
-                             out_last, out_data, out_words[sink_index][128], out_words[sink_index][127:0]));
+                             out_last, out_data, expected[128], expected[127:0]));
         end
         if (out_last) begin
           if (trailers < BLOCKS) begin
@@ -1485,9 +1502,41 @@ module sce_tb;
     expect_reserved_sent();
   endtask
 
+  // A neighbor's acknowledge of the block's link init names the last face start that it sent. The block closes
+  // the faces of the resent blocks up to that number as lost, and the blocks after them take their faces as before.
+  task automatic expect_lost_faces(input logic [16:0] acknowledged, input logic [3:0] flag, input string side);
+    int first;
+    int last;
+    first = int'(resend_index);
+    last = first - 1;
+    if (acknowledged[16]) begin
+      while (last + 1 < block_count && last + 1 < BLOCKS &&
+             $signed(16'(block_number[last + 1] - acknowledged[15:0])) <= 0) begin
+        last++;
+        added_flags[last] = added_flags[last] | flag;
+        if (last == block_count - 1) begin
+          expected_last_trailer[19:16] = expected_last_trailer[19:16] | flag;
+        end
+      end
+    end
+    $display("INFO %s acknowledge names face start %b %04h, blocks %0d to %0d lose that face", side,
+             acknowledged[16], acknowledged[15:0], first, last);
+  endtask
+
+  // Flags that the case's trailers already carry are left out, so those blocks are still compared word for word.
+  task automatic drop_case_flags();
+    for (int b = 0; b < block_count && b < BLOCKS; b++) begin
+      int last_word;
+      last_word = b + 1 < block_count ? block_output[b + 1] - 1 : out_count - 1;
+      added_flags[b] = added_flags[b] & ~out_words[last_word][35:32];
+    end
+  endtask
+
   task automatic run_reset_clk();
     int cut;
     int best;
+    int west_before;
+    int east_before;
     configure();
 
     // Cut the longest block packet of the middle blocks, at a point that follows the seed.
@@ -1512,12 +1561,13 @@ module sce_tb;
     while (source_index < block_start[cut] + best * int'(1 + seed % 5) / 6) begin
       @(posedge clk);
     end
+    west_before = west_acks;
+    east_before = east_acks;
     reset_clk_reads(6);
 
     // Every block without a trailer is sent again, together with any weight packet between it and the last
     // completed block, since the reset may have cut that packet's writes.
     resend_index = trailers;
-    resend_number = block_number[trailers];
     resends++;
     resend_from = 0;
     if (trailers > 0) begin
@@ -1532,6 +1582,21 @@ module sce_tb;
     epoch = epoch + 1;
     $display("INFO compute reset while offering word %0d of block %0d, resending from word %0d, block %0d",
              source_index, cut, resend_from, resend_index);
+
+    // LOST FACES
+    for (int i = 0; i < 40 && (config_value[0] && west_acks == west_before || config_value[1] && east_acks == east_before); i++) begin
+      @(posedge clk);
+    end
+    if (config_value[0] && west_acks == west_before || config_value[1] && east_acks == east_before) begin
+      complain("a present neighbor sent no link acknowledge within 40 cycles after the compute reset");
+    end
+    if (config_value[0]) begin
+      expect_lost_faces(west_acknowledged, 4'b0100, "west");
+    end
+    if (config_value[1]) begin
+      expect_lost_faces(east_acknowledged, 4'b1000, "east");
+    end
+    drop_case_flags();
     reset_clk_reads_finish();
     await_done();
     expect_block_count(trailers_since_reset);
@@ -1770,6 +1835,122 @@ module sce_tb;
     test_mode_resets();
   endtask
 
+  // IRQ_STATUS ACROSS A COMPUTE RESET
+  // A block with the format flag completes, and rst_n falls k cycles after its trailer has moved. The reset sets
+  // nothing, but the completion and its flag must still reach IRQ_STATUS. The block holds one voxel out of raster
+  // order and no edge voxel, so it sends and receives empty faces.
+  logic irq_seen = 1'b0;
+
+  always @(posedge fclk) begin
+    if (ahb_irq === 1'b1) begin
+      irq_seen = 1'b1;
+    end
+  end
+
+  task automatic add_flagged_block(input logic [15:0] number);
+    logic [259:0] word;
+    logic [131:0] trailer;
+    if (block_count < BLOCKS) begin
+      block_start[block_count] = in_count;
+      block_number[block_count] = number;
+      block_output[block_count] = out_count;
+    end
+    word = '0;
+    word[255] = 1'b1;
+    word[254:252] = 3'd1;
+    word[15:0] = number;
+    in_words[in_count] = word;
+    word = '0;
+    word[127:0] = {16{8'h11}};
+    word[132:128] = 5'd9;
+    word[137:133] = 5'd4;
+    word[141:138] = 4'd3;
+    in_words[in_count + 1] = word;
+    word[132:128] = 5'd8;
+    word[256] = 1'b1;
+    in_words[in_count + 2] = word;
+    trailer = '0;
+    trailer[128] = 1'b1;
+    trailer[33] = 1'b1;
+    trailer[15:0] = number;
+    out_words[out_count] = trailer;
+    if (config_value[0]) begin
+      west.add_empty_face(number);
+    end
+    if (config_value[1]) begin
+      east.add_empty_face(number);
+    end
+    in_count += 3;
+    out_count++;
+    block_count++;
+  endtask
+
+  task automatic run_irq_reset();
+    logic [31:0] value;
+    string failed;
+    cycles_check = 1'b0;
+    configure();
+    await_done();
+    write_register(IRQ_ENABLE, 32'hF);
+    fabric_clocks(40);
+    write_register(IRQ_STATUS, 32'hF);
+    expect_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS cleared before the compute resets");
+    fabric_clocks(3);
+    if (ahb_irq !== 1'b0) begin
+      complain("ahb_irq is high with IRQ_STATUS cleared before the compute resets");
+    end
+
+    // Every k is tried before the verdict, so the report lists each one that fails. Each round offers the blocks
+    // a few cycles later, so the trailers meet the free-running status handshake at other phases.
+    failed = "";
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k <= 38; k += 2) begin
+        int length;
+        int moved;
+        longint trailer_edge;
+        logic [15:0] number;
+        length = 4 + (k / 2 + round) % 2;
+        number = 16'hC000 + 16'(round * 64 + k);
+        moved = trailer_edges.size();
+        irq_seen = 1'b0;
+        clocks(4 * round);
+        add_flagged_block(number);
+        for (int i = 0; i < 20000 && trailer_edges.size() == moved; i++) begin
+          @(posedge clk);
+        end
+        if (trailer_edges.size() == moved) begin
+          complain($sformatf("trailer of block %04h did not move within 20000 cycles", number));
+          return;
+        end
+        trailer_edge = trailer_edges[moved];
+        wait_edge(trailer_edge + k);
+        #(period_ns * 0.4);
+        rst_n = 1'b0;
+        clocks(length);
+        release_rst_n();
+        clocks(2);
+        fabric_clocks(17);
+        read_register(IRQ_STATUS, value);
+        $display("INFO round %0d, rst_n low %0d cycles from %0d cycles after the trailer: IRQ_STATUS reads %h, ahb_irq rise %b",
+                 round, length, k, value, irq_seen);
+        if (value !== 32'h5 || !irq_seen) begin
+          failed = {failed, $sformatf(" %0d in round %0d (%h, ahb_irq rise %b)", k, round, value, irq_seen)};
+        end
+        write_register(IRQ_STATUS, 32'hF);
+        fabric_clocks(3);
+        read_register(IRQ_STATUS, value);
+        if (value !== 32'h0 || ahb_irq !== 1'b0) begin
+          complain($sformatf("IRQ_STATUS reads %h and ahb_irq is %b after the clear", value, ahb_irq));
+        end
+      end
+    end
+    if (failed != "") begin
+      complain($sformatf("IRQ_STATUS is not 5 or ahb_irq did not rise after the trailer of a block with the format flag and a compute reset k cycles later, at k =%s",
+                         failed));
+    end
+    await_done();
+  endtask
+
   // IN-FLIGHT LIMIT
   // Empty blocks back to back with the output held, until the input stops taking them. Then the trailers leave
   // one at a time with a read after each, except for one burst of 8 back to back.
@@ -1884,6 +2065,7 @@ module sce_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     in_flight_run = $test$plusargs("in_flight");
     saturation_run = $test$plusargs("saturation");
+    irq_reset_run = $test$plusargs("irq_reset");
     case_folder = {"tests/cases/", case_name};
     for (int i = 0; i < case_name.len(); i++) begin
       if (case_name[i] == "/") begin
@@ -1951,6 +2133,7 @@ module sce_tb;
       "reset_fclk": run_reset_fclk();
       "ahb": run_ahb();
       "config": run_config();
+      "irq_reset": run_irq_reset();
       "edges", "layers", "budget", "faces": begin
         // The east face runs ahead of the west face and the two interleave, and both receive sides pause.
         if (test == "faces") begin
@@ -1977,6 +2160,9 @@ module sce_tb;
 
     clocks(20);
     expect_cycles_judged();
+    if (irq_reset_run) begin
+      run_irq_reset();
+    end
     total_errors = errors + ahb_errors + west_errors + east_errors;
     if (total_errors != 0) begin
       finish_failed();

@@ -19,7 +19,6 @@ module sce_tb_link #(
   output logic [15:0]  start_number,
   input  int unsigned  resends,
   input  int unsigned  resend_index,
-  input  logic [15:0]  resend_number,
   input  int unsigned  drain_pause_pct,
   input  int unsigned  send_gap_pct,
   input  int unsigned  start_delay,
@@ -28,6 +27,8 @@ module sce_tb_link #(
   output logic         all_sent,
   output logic         all_received,
   output int           credits_held,
+  output logic [16:0]  acknowledged,      // bits 16:0 of our last link acknowledge
+  output int           acks_sent,
   output logic         quiet,
   output logic [7:5]   reserved_sent,
   output int           errors
@@ -67,12 +68,22 @@ module sce_tb_link #(
     end
   end
 
+  // An empty face each way for a block that the bench adds after the case's blocks.
+  task automatic add_empty_face(input logic [15:0] number);
+    if (send_count + 2 > WORDS || expect_count + 2 > WORDS) begin
+      complain("no room for another face");
+      return;
+    end
+    send_words[send_count] = {4'b0, FACE_START, 121'b0, number};
+    send_words[send_count + 1] = {4'b0, FACE_END, 121'b0, number};
+    expect_words[expect_count] = {4'b0, FACE_START, 121'b0, number};
+    expect_words[expect_count + 1] = {4'b0, FACE_END, 121'b0, number};
+    send_count += 2;
+    expect_count += 2;
+  endtask
+
   function automatic logic [2:0] kind(input logic [143:0] word);
     return word[139:137];
-  endfunction
-
-  function automatic logic signed [15:0] age(input logic [15:0] number, input logic [15:0] reference);
-    return $signed(number - reference);
   endfunction
 
   // Position of the face start of the block with this index among the blocks that send this side a face.
@@ -87,16 +98,6 @@ module sce_tb_link #(
       end
     end
     return expect_count;
-  endfunction
-
-  // Position of the first face we send for this block number or a newer one.
-  function automatic int face_of_number(input logic [15:0] number);
-    for (int i = 0; i < send_count; i++) begin
-      if (kind(send_words[i]) == FACE_START && age(send_words[i][15:0], number) >= 0) begin
-        return i;
-      end
-    end
-    return send_count;
   endfunction
 
   // RANDOM
@@ -145,6 +146,10 @@ module sce_tb_link #(
   int   block_high_edges = 0;
   logic init_expected = 1'b0;        // the block's next word must be its link init
   logic block_reset_seen = 1'b0;     // the block's registers start from any value until its reset acts
+  logic start_sent = 1'b0;           // a face start of ours went out since our reset
+  logic [15:0] start_sent_number = '0;
+  logic block_start_sent = 1'b0;     // a face start of the block's went out since its reset
+  logic [15:0] block_start_number = '0;
 
   initial begin
     send_data = '0;
@@ -154,6 +159,8 @@ module sce_tb_link #(
     all_sent = 1'b0;
     all_received = 1'b0;
     credits_held = 0;
+    acknowledged = '0;
+    acks_sent = 0;
     quiet = 1'b0;
     reserved_sent = '0;
     errors = 0;
@@ -166,7 +173,18 @@ module sce_tb_link #(
 
   task automatic check_plain(input logic [143:0] word);
     if ((word & ~(144'h7 << 137)) != 0) begin
-      complain($sformatf("link init or acknowledge word has other bits set: %036h", word));
+      complain($sformatf("link init word has other bits set: %036h", word));
+    end
+  endtask
+
+  // The acknowledge names the last face start that the block sent on this link since its own reset.
+  task automatic check_ack(input logic [143:0] word);
+    if ((word & ~(144'h7 << 137) & ~144'h1_FFFF) != 0) begin
+      complain($sformatf("link acknowledge word has bits set outside its type and 16:0: %036h", word));
+    end
+    if (word[16:0] !== {block_start_sent, block_start_sent ? block_start_number : 16'h0}) begin
+      complain($sformatf("link acknowledge carries %b %04h in bits 16:0, expected %b %04h from the face starts that the block sent",
+                         word[16], word[15:0], block_start_sent, block_start_sent ? block_start_number : 16'h0));
     end
   endtask
 
@@ -192,15 +210,25 @@ module sce_tb_link #(
         complain("no link init within 10 cycles of the block's reset release");
       end
     end
+
+    // FACE STARTS OF THE BLOCK
+    if (!block_rst_n && block_low_edges >= 3) begin
+      block_start_sent = 1'b0;
+      block_start_number = '0;
+    end else if (receive_valid && present && kind(receive_data) == FACE_START) begin
+      block_start_sent = 1'b1;
+      block_start_number = receive_data[15:0];
+    end
   end
 
-  // After the block's reset the faces restart from the resent block. A face that we were sending is first
-  // finished, as a neighbor copy would send the rest of its queue, and the block drops those words.
+  // After the block's reset its faces restart from the resent block. Ours go on from where they were, as a
+  // neighbor copy sends no face twice, and our acknowledge makes the block close the faces that we sent before
+  // as lost. A face that we were sending is first finished, as a neighbor copy would send the rest of its queue,
+  // and the block drops those words.
   task automatic take_init();
     if (resends != rewinds) begin
       rewinds = resends;
       wire_index = face_of_index(resend_index);
-      resume_index = face_of_number(resend_number);
       if (face_open) begin
         tail_end = send_index;
         while (tail_end < send_count && kind(send_words[tail_end]) != FACE_END) begin
@@ -208,10 +236,9 @@ module sce_tb_link #(
         end
         tail_active = 1'b1;
         tail_words = tail_end - send_index + 1;
+        resume_index = tail_end + 1;
         $display("INFO %s link sends the last %0d words of a face cut by the block's reset",
                  SIDE == "w" ? "west" : "east", tail_end - send_index + 1);
-      end else begin
-        send_index = resume_index;
       end
     end
     fifo.delete();
@@ -232,7 +259,7 @@ module sce_tb_link #(
         take_init();
       end
       LINK_ACK: begin
-        check_plain(word);
+        check_ack(word);
         acks_received++;
         if (acks_received > inits_sent) begin
           complain("link acknowledge without a link init of ours");
@@ -298,6 +325,8 @@ module sce_tb_link #(
       fifo_position.delete();
       link_up = 1'b0;
       init_owed = 1'b1;
+      start_sent = 1'b0;
+      start_sent_number = '0;
       ack_owed = 1'b0;
       ack_wait = 0;
       grants_owed = 0;
@@ -376,7 +405,9 @@ module sce_tb_link #(
         ack_wait--;
       end else if (ack_owed) begin
         send_valid <= 1'b1;
-        send_data <= 144'(LINK_ACK) << 137;
+        send_data <= {4'b0, LINK_ACK, 120'b0, start_sent, start_sent_number};
+        acknowledged <= {start_sent, start_sent_number};
+        acks_sent <= acks_sent + 1;
         ack_owed = 1'b0;
         grants_owed = DEPTH;
       end else if (reserved_pct != 0 && link_up && percent() < reserved_pct) begin
@@ -405,6 +436,8 @@ module sce_tb_link #(
           send_data <= send_words[send_index];
           if (kind(send_words[send_index]) == FACE_START) begin
             face_open = 1'b1;
+            start_sent = 1'b1;
+            start_sent_number = send_words[send_index][15:0];
           end else if (kind(send_words[send_index]) == FACE_END) begin
             face_open = 1'b0;
           end
