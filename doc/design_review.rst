@@ -180,12 +180,14 @@ covers it. Bench runs are named as in :doc:`verification`.
      - Only 2 or 4 columns; passes are ``16/COLUMNS``.
      - model self-check rejects 3 columns
 
-ECO 1: block cycle count
-------------------------
+Block cycle count
+-----------------
 
-The plan of ECO 1 (:doc:`eco1`) was reviewed in the same way before its RTL
-was written, by a reviewer who saw only the requirements, that plan and the
-specification it changes. The RTL was then written from the corrected plan.
+``LAST_CYCLES`` was first planned as a functional ECO on release 1.1's
+database (``eco/eco1/eco1.rst``). That plan was reviewed in the same way
+before its RTL was written, by a reviewer who saw only the requirements, the
+plan and the specification it changes. The RTL was then written from the
+corrected plan.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,7 @@ specification it changes. The RTL was then written from the corrected plan.
        97,800 cycles against the block's own 32,692.
      - high
      - No change to the count: header accepted to trailer accepted is what
-       the chip's scheduler asks for. :doc:`eco1` and :doc:`interface` state
+       the chip's scheduler asks for. :doc:`interface` states
        that the count includes queueing in front of the block and output
        stalls.
      - ``test=workload`` compares every block with the testbench's own count
@@ -291,3 +293,45 @@ specification it changes. The RTL was then written from the corrected plan.
      - The table is corrected. No revision field is added: software tells
        release 1.2 by a nonzero ``LAST_CYCLES`` after its first block.
      - the testbench's ``ID`` check against the case's ``COLUMNS``
+
+Resets of ``clk`` alone
+-----------------------
+
+Two faults after a reset of ``clk`` alone were found on release 1.1's RTL,
+each with a case at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two copies in a row, W one block ahead of E with a weight header
+       next, or two blocks ahead. E is reset alone and gets blocks 1 and 2
+       again, which wait for W's faces 1 and 2, sent before the reset. Only
+       a newer face start from W closes them, and W can send one only after
+       E's face 3, which E sends only after block 1 or 2 ends. The row
+       stops.
+     - high
+     - The link acknowledge carries the number of the last face start that
+       the side sent on the link. The receiving side closes as lost every
+       face it waits for at or before that number, until it waits for a
+       newer block. The Murphi model of the link gains the numbers and the
+       bound.
+     - two-copy test ``make pair`` run ``row``, both cases; ``make model``
+       with variants 8 and 9; the neighbor model's acknowledge check in
+       every bench run
+   * - F2
+     - A block with the format flag completes and ``rst_n`` falls 0 to 38
+       cycles after its trailer moves. At several offsets ``IRQ_STATUS``
+       reads 0 and ``ahb_irq`` never rises, because the reset clears the
+       unreported completion or cuts the handshake that carries it.
+     - high
+     - The compute half of the status handshake and the unreported
+       completions are reset by a ``clk`` copy of ``frst_n`` and not by
+       ``rst_n``, so they also start known at power-up.
+     - ``test=faces`` phase ``+irq_reset``
