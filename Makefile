@@ -119,11 +119,11 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets 
 # started again after a change to the ECO script does not first repeat the
 # tries that found them; a listed pin costs only the reroute of its net.
 #
-# Release 1.1's 6_final has four such pins, each reached by a wire that the
-# route stage cut on a gcell line short of the pin's access points
-# (runs/functional_eco1.rst). flow/eco_pins.txt lists them, in the order in
-# which its tries found them, so that a new 6_final starts from that list:
-# the first try is then release 1.1's third, and gives its database.
+# Pins found so on a 6_final are kept in flow/eco_pins.txt, in the order in
+# which the tries found them, so that a rebuild of the same 6_final starts
+# from that list and its first try runs as the last try of that build. Release
+# 1.1's 6_final had the first four (runs/functional_eco1.rst), and release
+# 1.3's stopped on the last two as well (runs/run10.rst).
 eco: $(BUILD)/7_eco.gds
 
 $(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)

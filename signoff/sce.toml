@@ -34,8 +34,8 @@ reason = "four-phase handshake; the request and the acknowledge each pass a two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.request_data*", "u_cdc.acknowledge_data*"]
-reason = "held while the request or acknowledge is high, and taken only on the synchronized handshake"
+from = ["u_cdc.request_data*", "u_cdc.acknowledge_data*", "u_timer.acknowledge_cycles*"]
+reason = "held while the request or acknowledge is high, and taken only on the synchronized handshake; the block cycle count travels beside the acknowledge data"
 
 [[crossing]]
 scheme = "reset"
