@@ -99,6 +99,13 @@ proc record_reference {end side} {
   if {[$end target_clk] eq "NULL"} {
     return
   }
+
+  # frst_n also feeds a synchronizer on clk. That bound is a crossing, timed
+  # in the block's own sign-off, and the model keeps the port's own clock.
+  set start_clock [get_property $end startpoint_clock]
+  if {[$end is_path_delay] && $start_clock ne "" && [get_name $start_clock] ne [get_name [$end target_clk]]} {
+    return
+  }
   set insertion [expr {[$end is_path_delay] ? 0.0 : [$end target_clk_delay] * 1e12}]
   set required [expr {[$end data_required_time] * 1e12}]
   set margin [expr {[$end margin] * 1e12}]
