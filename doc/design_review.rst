@@ -233,8 +233,8 @@ corrected plan.
      - medium
      - Estimate and goal taken from a synthesis of the new module with the
        frozen settings: 1,682 cells, goal 2,000 cells added.
-     - ``frozen`` on the inserted database: 1,739 cells added, 92 more by
-       repair (runs/functional_eco1.rst)
+     - ``frozen`` on ECO 1's inserted database: 1,739 cells added, 92 more
+       by repair (runs/functional_eco1.rst)
    * - E4
      - A head pointer driving 312 multiplexer inputs, the read multiplexer
        and the subtractor take about 1.1 ns at SS, and the saturation loop
@@ -244,8 +244,8 @@ corrected plan.
        multiplexer feeds only a head stamp register, which the comparator
        and the subtractor read; 284 ps of slack at synthesis. The first form
        without that register was placed at -447 ps and dropped.
-     - new paths +1.3 ps at SS on estimated wires after repair (run A);
-       sign-off ``slack`` waits for the routed ECO database
+     - sign-off ``slack`` on release 1.3 (run 11), whose worst setup paths
+       are in the array, not in the new logic
    * - E5
      - The skid buffer's push is a combinational net that may not survive
        synthesis, and cells copied under their synthesised names collide
@@ -254,8 +254,9 @@ corrected plan.
      - The start is rebuilt from the edge flops. The new module is
        synthesised alone and its cells take the instance's name; the OR
        gates are named cells.
-     - ``equiv`` and ``rtl`` pass on the inserted database; ``make
-       eco1-names`` and its failing case
+     - ``equiv`` and ``rtl`` passed on ECO 1's inserted database with ``make
+       eco1-names`` (at 41dc9bf). Release 1.3 is synthesised whole, and
+       ``equiv`` and ``rtl`` cover it (run 11)
    * - E6
      - Fill taken out under new cells counts as removed start cells, and
        ``repair_timing`` may swap pins, clone gates or remove buffers of
@@ -263,13 +264,15 @@ corrected plan.
      - medium
      - ``[frozen]`` leaves fill out of the placement comparison. Repair runs
        with pin swaps, cloning and buffer removal off.
-     - ``frozen`` passes on the inserted database (0 removed, 0 moved)
+     - ``frozen`` passed on ECO 1's inserted database (0 removed, 0 moved).
+       Release 1.3 is a new layout, to which this does not apply
    * - E7
      - About 345 um2 of new cells take utilization from 53.0% to 54.2%.
      - medium
      - The design's utilization is 52.56% by the project's measure; the
        new cells are expected to give about 53.6%, inside 54%.
-     - ``make check-targets`` on the routed ECO database, not run yet
+     - ``make check-targets`` on release 1.3 (run 11): 54.06%, over the
+       band; the finding stands and is open
    * - E8
      - The cycle counter has no reset, so a four-state simulation reads X in
        ``LAST_CYCLES``.
@@ -277,8 +280,8 @@ corrected plan.
      - No change. Only differences of counter values are read, so any start
        value gives the same counts, which gate simulation from random
        starts shows; ``ahb_hrdata`` is data, not a control output.
-     - sign-off ``gatesim`` (random starts) on the routed ECO database, not
-       run yet; ``make four-state`` passes on the inserted database
+     - sign-off ``gatesim`` (random starts) and ``make four-state`` on
+       release 1.3 (run 11)
    * - E9
      - The FIFO can hold 17 starts, not 18: a header in the edge register
        is not started yet.

@@ -34,7 +34,8 @@ each other, the hold margin that the halo budgets leave (see Two abutted
 copies). ``fclk`` is unrelated to ``clk``.
 
 The insertion delay of ``clk`` from the pin to the registers is given below
-for release 1.1's extracted database (run 9). The chip's tree balances the block's ``clk`` pin
+for release 1.3's extracted database (run 11), from the final stage's figures
+for the registers. The chip's tree balances the block's ``clk`` pin
 against its own registers with the mean figure. The models carry the
 shortest and longest figure on their clock pins.
 
@@ -46,13 +47,13 @@ shortest and longest figure on their clock pins.
      - longest (ps)
      - skew (ps)
    * - SS
-     - 260
-     - 298
-     - 65
+     - 251
+     - 283
+     - 62
    * - FF
-     - 171
-     - 211
-     - 60
+     - 164
+     - 193
+     - 55
 
 Port budgets
 ------------
@@ -232,7 +233,9 @@ uncertainty, counts each part once:
   8 ps for hold once, at the top.
 - ``rst_n`` and ``frst_n`` have setup arcs only, and these leave out the
   clock insertion, as their ``set_max_delay -ignore_clock_latency`` does. The
-  chip must bound them the same way.
+  chip must bound them the same way. ``frst_n`` also reaches a synchronizer
+  on ``clk``. That bound is met in the block's own sign-off and is not in the
+  model, whose ``frst_n`` arc is related to ``fclk``.
 - The tables are indexed by the clock pin's transition (5 to 80 ps) and by
   the data pin's transition (2 to 160 ps) or the output load (1 to 64 fF). An
   input pin's capacitance is that of its whole net inside the block.
@@ -245,9 +248,8 @@ every arc whose path starts or ends at a macro is an estimate at SS and FF.
 ``make check-views`` times every port of an empty wrapper around the model
 and of the flat block, both with the hand-off SDC (5% OCV, 28 ps and 8 ps of
 uncertainty, BUFx4 drivers and the port loads), and compares their slacks
-with a limit of 10 ps. On release 1.1's final database (run 9, checked
-again in run E0) the worst differences,
-model minus flat, are:
+with a limit of 10 ps. On release 1.3's final database (run 11) the worst
+differences, model minus flat, are:
 
 .. list-table::
    :header-rows: 1
@@ -258,30 +260,30 @@ model minus flat, are:
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +8.9
-     - -7.7
-     - -7.3
-     - +8.2
+     - +5.9
+     - -4.2
+     - -3.8
+     - +5.2
    * - TT
-     - +8.1
-     - -7.7
-     - -7.2
-     - +7.5
+     - +5.5
+     - -4.8
+     - -4.4
+     - +4.9
    * - FF
-     - +6.9
-     - -6.9
-     - -6.5
-     - +6.4
+     - +4.9
+     - -4.7
+     - -4.2
+     - +4.4
 
-Nearly all of the difference is one offset on every ``clk`` port. The ``clk``
-net inside the block has 12.8 fF of wire between the pin and its two root
-buffers. On the flat block the driver sees that wire as a resistive net. On
-the model it sees the net's total capacitance as a lumped load, and the arcs
-add the wire's delay from an ideal source. With the SDC's BUFx4 the model's
-clock arrives about 7 ps late, so the model is optimistic by that much on
-input setup and output hold, and pessimistic on input hold and output setup.
-At SS this leaves 1.1 ps of the 10 ps on input setup, so a chip that drives
-``clk`` with a weaker cell than BUFx4 should check the offset again.
+Nearly all of the difference is one offset on every ``clk`` port, from the
+``clk`` wire between the pin and the tree's root buffers. On the flat block
+the driver sees that wire as a resistive net. On the model it sees the net's
+total capacitance as a lumped load, and the arcs add the wire's delay from an
+ideal source. With the SDC's BUFx4 the model's clock arrives about 5 ps late,
+so the model is optimistic by that much on input setup and output hold, and
+pessimistic on input hold and output setup. At SS this leaves 4.1 ps of the
+10 ps on input setup, so a chip that drives ``clk`` with a weaker cell than
+BUFx4 should check the offset again.
 
 Two abutted copies
 ------------------
@@ -342,8 +344,8 @@ eight nets have no timed path on either side.
 Results
 ~~~~~~~
 
-These figures come from release 1.1's final database and its views (run 9,
-checked again in run E0). Slacks are in
+These figures come from release 1.3's final database and its views (run 11).
+Slacks are in
 ps with 35 ps of skew between the copies, and the difference is that of the
 path with the largest disagreement, model minus flat.
 
@@ -359,79 +361,79 @@ path with the largest disagreement, model minus flat.
    * - SS
      - setup
      - west to east
-     - 190.9
-     - 188.3
-     - +5.7
+     - 218.6
+     - 217.7
+     - +5.2
    * - SS
      - setup
      - east to west
+     - 210.4
      - 209.4
-     - 207.4
-     - +6.5
+     - +7.2
    * - SS
      - hold
      - west to east
-     - 222.7
-     - 222.9
-     - -5.6
+     - 182.1
+     - 182.6
+     - -4.7
    * - SS
      - hold
      - east to west
-     - 230.4
-     - 234.6
-     - -6.4
+     - 226.1
+     - 227.5
+     - -7.0
    * - TT
      - setup
      - west to east
-     - 394.8
-     - 392.9
-     - +4.5
+     - 431.1
+     - 430.5
+     - +4.1
    * - TT
      - setup
      - east to west
-     - 416.1
-     - 414.7
-     - +5.1
+     - 413.0
+     - 412.4
+     - +5.7
    * - TT
      - hold
      - west to east
-     - 130.6
-     - 130.9
-     - -3.8
+     - 101.3
+     - 101.6
+     - -3.2
    * - TT
      - hold
      - east to west
-     - 137.5
-     - 140.3
-     - -4.5
+     - 132.2
+     - 133.1
+     - -4.8
    * - FF
      - setup
      - west to east
-     - 507.5
-     - 506.0
-     - +3.6
+     - 545.0
+     - 544.8
+     - +3.2
    * - FF
      - setup
      - east to west
-     - 531.0
-     - 529.9
-     - +4.2
+     - 525.0
+     - 524.8
+     - +4.6
    * - FF
      - hold
      - west to east
-     - 76.5
-     - 77.2
-     - -2.9
+     - 56.0
+     - 56.2
+     - -2.4
    * - FF
      - hold
      - east to west
-     - 83.2
-     - 85.3
-     - -3.5
+     - 78.0
+     - 78.9
+     - -3.7
 
 Both links meet setup and hold at every corner, from the models and flat,
-with at least 76.5 ps to spare (FF hold, west to east), and the models agree
-with the flat pair within 6.5 ps on every timed halo path.
+with at least 56.0 ps to spare (FF hold, west to east), and the models agree
+with the flat pair within 7.2 ps on every timed halo path.
 
 ``make pair-timing-bad`` shortens every clock-to-output arc on the east edge
 of a copy of the FF model by 150 ps and times it against the last run's flat

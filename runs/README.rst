@@ -287,3 +287,36 @@ core. The records below give the reports' own lines, the cause and the fix.
      - 0 markers after 10 iterations (40 min, 12 threads)
      - as run G
      - not measured
+   * - :doc:`run10` run 10
+     - 5ac4ad1 (``LAST_CYCLES`` in the sources)
+     - final stage; stopped by hand in the hold ECO stage
+     - -85.7 (placed), -4.0 (tree), -4.0 (global route), +13.0 (final stage)
+     - 0 (final stage)
+     - -7.1 (FF, final stage, before the hold ECO)
+     - not counted
+     - none
+     - 0
+     - 15,716 with macros and taps
+     - 53.68% final stage
+   * - :doc:`run10` run 11
+     - 8269177 (release 1.3)
+     - GDS, hold ECO (third try) and a whole sign-off run (``make signoff THREADS=8`` in a clean clone)
+     - -60.7 (placed), +0.7 (tree), -6.8 (global route), +17.8 (final stage), +18.0 (after the ECO); sign-off +11.5
+     - 0
+     - +3.7 (FF, after the ECO); sign-off +3.7 (every mode)
+     - 92 by the tree repair; 84 cells added by the ECO
+     - none
+     - 0
+     - 15,825 with macros and taps
+     - 54.06% final (over 54%)
+   * - :doc:`reset_faults`
+     - 5ac4ad1 and 8269177
+     - testbench only: the two new tests before and after the mends
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable

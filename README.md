@@ -9,7 +9,7 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns on a 122.634 x 245.268 um outline.
 
-<img src="runs/run9_final.png" width="160" alt="final layout of sce, run 9 (release 1.1)">
+<img src="runs/run11_final.png" width="160" alt="final layout of sce, run 11 (release 1.3)">
 
 ## Releases
 
@@ -20,74 +20,70 @@ the releases.
 |---|---|---|---|---|
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) and on two rebuilds on new machines (runs F0, G0) |
-| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off: run E's `sce-eco1` sign-off gave SIGNOFF FAIL (setup -98.3 ps, clock slew, slew, port buffers, nets rerouted); the timing ECO stage that answers the first four has not given a routed database (run G: its route stops in the router with DRT-0206) |
+| 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off; replaced by release 1.3, which lays out the same function from the RTL |
+| 1.3 | @COMMIT@ (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | SIGNOFF PASS, 27 passed, with the locked limits; every own check passes except utilization (54.06% against 52% to 54%) |
 
-**Release 1.1 is signed off; release 1.2 is not.** ECO 1's sources,
-plan, review, patches, flow and sign-off configuration are in place. Run E
-took the ECO through insertion, repair, a clean detailed route, fill,
-extraction and GDS, and a whole `sce-eco1` sign-off run: 24 checks pass,
-`frozen`, `drc`, `lvs`, `gatesim`, `equiv` and `rtl` among them, and it
-fails on setup (-98.3 ps at SS on the new logic), clock slew and insertion
-on the leaf nets of the new clock gates, slew on new scan inputs, the
-port buffers of the new read OR, and the nets-rerouted goal. A timing ECO
-stage on the finished database (`8_4_fix`) answers all but the last; in the
-committed chain (runs F and G) it reaches +10.0 ps at SS on partly
-estimated wires, but its route has not finished: in run G it passed a
-DRT-1231 stop on its second try and then stopped with a router error
-(DRT-0206) on six new nets. The nets-rerouted goal of 400 cannot be met by
-any route, since sign-off counts the ECO's new nets too (about 1,900). No
-clean `make signoff` of both databases has been run.
+**Release 1.3 is signed off by the `signoff` command, and misses one of the
+project's own targets: utilization is 54.06% at release 1.1's outline, over
+the band of 52% to 54%.** Release 1.1 stays signed off as it was.
 
-## ECO 1: the `LAST_CYCLES` register
+## Release 1.3
 
-Release 1.2 adds a read-only register `LAST_CYCLES` at 0x020: the `clk`
-cycles of the last completed block, from the acceptance of its header on the
-input stream to the acceptance of its trailer on the output stream,
-saturating at 0xFFFFF (doc/eco1.rst, doc/interface.rst as patched). The
-chip's floorplan holds release 1.1's views, so the change is a functional
-ECO on release 1.1's signed-off database. The frozen RTL, constraints and
-scripts are not edited, and `make` still rebuilds release 1.1's database.
-The RTL, specification, model and testbench changes are patches in `eco/`,
-which `make` applies to a copy in `build/sce_eco1/src`. The ECO's stages
-(`make/eco1.mk`, `flow/eco1_*.tcl`) synthesise the patched RTL, insert the
-new module's cells into `build/sce/7_eco.odb` with every start cell locked,
-stitch the new flops into the scan chains, repair the new paths, route the
-changed nets, fill, extract and stream the GDS. `signoff/sce_eco1.toml`
-(`sce-eco1`) signs it off with the same locked limits, a `[frozen]` table and
-the ECO's own goals.
+Release 1.3 is one new layout of the RTL, with the same outline, macros,
+pins and pin order as release 1.1, so the chip's floorplan holds. Against
+release 1.1 the RTL has three changes:
+
+- `LAST_CYCLES` at 0x020, the `clk` cycles of the last completed block,
+  from the acceptance of its header on the input stream to the acceptance
+  of its trailer on the output stream, saturating at 0xFFFFF
+  (doc/interface.rst). It was first built as ECO 1 on release 1.1's
+  database (release 1.2). That ECO's own timing repair did not hold once
+  routed, so its patches became part of the sources and the block was laid
+  out again. ECO 1's patches, stages, configuration and plan stay in
+  `eco/eco1/`, outside `make` and CI. They run at commit 41dc9bf
+  (`git checkout 41dc9bf && make final eco1`).
+- A copy reset alone no longer hangs a row whose neighbor is ahead. The link
+  acknowledge carries the number of the last face start that the side sent,
+  and the reset side closes as lost every face it waits for up to that
+  number (review finding F1, doc/interface.rst, Halo links).
+- A reset of `clk` alone no longer takes a completed block out of
+  `IRQ_STATUS`. The compute half of the status handshake is reset by
+  `frst_n` through a synchronizer on `clk`, not by `rst_n` (finding F2).
+
+Run 10 laid out the RTL with `LAST_CYCLES` before the two mends, as a trial
+of the flow on the larger design; run 11 is the release run
+(runs/run10.rst, runs/reset_faults.rst).
 
 ## Targets and results
 
 Release 1.1's column is run 9's, which run E0 repeated on the same database
-with `signoff` 1.6d (SIGNOFF PASS, 29 passed) and every project check. The
-ECO's column gives run E's finished database and its sign-off run
-(SIGNOFF FAIL), before the timing ECO stage, and the patched sources.
+with `signoff` 1.6d (SIGNOFF PASS, 29 passed). Release 1.3's column is run
+11's: its final database, its sign-off run and the project's own checks in
+the same `make signoff`.
 
-| target | limit | release 1.1, `sce` (run 9, E0) | ECO 1, `sce-eco1` (run E, before the timing ECO) | source |
+| target | limit | release 1.1, `sce` (run 9, E0) | release 1.3, `sce` (run 11) | source |
 |---|---|---|---|---|
-| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | -98.3 ps (fails); +10.0 ps after the timing ECO stage on partly estimated wires, not routed | sign-off `slack` |
-| hold, every mode and corner | slack at least 0 | +4.1 ps | +4.8 ps | sign-off `slack` |
-| clock slew | at most 60 ps at TT | 30.1 ps at most | 66.4 ps at TT on the leaf net of new flops (fails) | sign-off `clocks` |
-| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | 32.25 (bench on the patched RTL) | sign-off `goals` (bench `test=workload`) |
-| outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | unchanged (`frozen` passes) | sign-off `goals`, `frozen` |
-| utilization | 52% to 54% (target 53%) | 52.56% | 53.67% | `make check-targets` |
-| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 1,915 added: 1,739 at insertion, 176 by repair | sign-off `placement` |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | 350.2 ps and 116.6 ps (both fail); halo spread not recorded | `make check-targets` |
-| SLVT share | at most 35% of cells | 5.25% | 5.39% | `make check-targets` |
-| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | passes in `make check-targets`; figure not recorded | `make check-targets` |
-| pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | unchanged (`frozen` pins and pin order pass) | `make check-targets` |
-| full scan | every flop in a chain | 9,034 flops, 8 chains; shift passes | 9,521 flops, 8 chains; shift passes on the routed netlist | `make scan-shift` |
-| routing | no violation | 0 markers, 0 opens, DRC and LVS pass | 0 markers after 8 iterations; `drc` and `lvs` pass | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD), an estimate | `ir` passes; figure not recorded | sign-off `ir` |
-| power | not bounded | 77.1 mW at TT on the workload | 77.5 mW at TT on the workload | sign-off `power` |
-| RTL against netlist | every register proved | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv` and `gatesim` (24 of 24) pass | sign-off `rtl`, `equiv`, `gatesim` |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1%, 97.1%; 30 of 30, 20 of 20 | 98.2%, 97.3%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Liberty models | within 10 ps of the block at every port | 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | not written | `make check-views` |
-| two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | not run | `make pair-timing` |
-| flat timing | equal to sign-off's slack | equal within 0.1 ps | not run | `make flat-timing` |
-| frozen start | ports, pins, pin order, outline and start cells' places kept | not applicable | passes, 5 of 5: 0 removed, 0 moved | sign-off `frozen` |
-| ECO goals | at most 2,000 cells added, none removed or moved, at most 30 resized, at most 400 nets rerouted | not applicable | 1,915 added, none removed or moved; 2,747 nets rerouted against 400 (fails, signoff/pending: the figure counts the new nets, and a trial route that moved no other net gave 2,055) | sign-off `goals` |
-| pin order | equal to release 1.1's | not applicable | not compared: no ECO views written | `diff` of the two `sce_pins.csv` |
+| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | +11.5 ps (`halo_e_rx_data[78]` to its pin register) | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +4.1 ps | +3.7 ps at FF (`km_bm_re_reg` to `u_bitmap1`) | sign-off `slack` |
+| clock slew | at most 60 ps at TT | 30.1 ps at most | 27.8 ps at most | sign-off `clocks` |
+| throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | 32.25 | sign-off `goals` (bench `test=workload`) |
+| outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | the same | sign-off `goals` |
+| utilization | 52% to 54% (target 53%) | 52.56% | 54.06% (fails) | `make check-targets` |
+| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 48,329 (sign-off's `placed_cells`), with 4,241 taps beside them | sign-off `placement` |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | 287.2 ps, 66.2 ps, 26.8 ps | `make check-targets` |
+| SLVT share | at most 35% of cells | 5.25% | 4.95% | `make check-targets` |
+| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | 640 of 640 tracks, 82.10% of M7 free | `make check-targets` |
+| pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | the same | `make check-targets` |
+| pin order | equal to release 1.1's | not applicable | equal: `sce_pins.csv` of run 11's views and of release 1.1's floorplan (1112c96) do not differ | `diff` of the two files |
+| full scan | every flop in a chain | 9,034 flops, 8 chains; shift passes | 9,592 flops, 8 chains; shift passes | `make scan-shift` |
+| routing | no violation | 0 markers, 0 opens, DRC and LVS pass | 0 markers, 0 opens, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD), an estimate | 2.32% (VSS), 2.17% (VDD), an estimate | sign-off `ir` |
+| power | not bounded | 77.1 mW at TT on the workload | 77.9 mW at TT on the workload | sign-off `power` |
+| RTL against netlist | every register proved | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` (24 of 24) pass | sign-off `rtl`, `equiv`, `gatesim` |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1%, 97.1%; 30 of 30, 20 of 20 | 98.5%, 97.8%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| Liberty models | within 10 ps of the block at every port | 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | 5.9 ps (SS input setup), 5.5 ps (TT), 4.9 ps (FF) | `make check-views` |
+| two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | least margin 56.0 ps (FF hold, west to east), models within 7.2 ps | `make pair-timing` |
+| flat timing | equal to sign-off's slack | equal within 0.1 ps | equal within 0.1 ps | `make flat-timing` |
 
 Run records are in [runs/](runs/README.rst).
 
@@ -95,86 +91,68 @@ Run records are in [runs/](runs/README.rst).
 
 Closed here:
 
-- Release 1.1's database passes sign-off again with `signoff` 1.6d (run E0),
-  and every project check passes on it.
-- The cause of the ECO router stops (DRT-1231) that cost every build of
-  release 1.1 two lost tries: wires that the route stage cut on its second
-  iteration's worker edges, short of eleven register pins' access points
-  (runs/functional_eco1.rst). The frozen ECO stage now starts from the four
-  pins that stop it, so its first try gives release 1.1's database; ECO 1's
-  route finds and reroutes every such net before it routes.
-- ECO 1's plan and its review (doc/design_review.rst, E1 to E10), the RTL,
-  specification, model and testbench patches, and the ECO flow. The
-  testbench checks `LAST_CYCLES` against its own count for every block of
-  every run, saturation, a full in-flight FIFO, and each reset alone with a
-  read in the first cycle after it; bench, coverage and mutants pass.
+- `LAST_CYCLES` laid out with the rest of the RTL in one flow, on release
+  1.1's outline, macros, pins and pin order. Setup +11.5 ps at SS and hold
+  +3.7 ps at FF at sign-off, with the new logic off the worst paths; ECO 1's
+  misses (setup, clock slew, slew, port buffers, nets rerouted) no longer
+  apply, since no ECO is laid out.
+- The row hang after a reset of one copy while its neighbor is ahead
+  (finding F1), in the RTL, the reference model, the Murphi model and the
+  specification, with the two-copy `row` test, which stops on the old RTL
+  (runs/reset_faults.rst).
+- `IRQ_STATUS` losing a completed block at a reset of `clk` alone (finding
+  F2), with the `+irq_reset` phase of the bench, which reads 0 at several
+  offsets on the old RTL.
+- The specification's corrections: link reset timing in port terms, the
+  stray credit after a received init and the credits after an
+  acknowledge, the throughput estimate with the kernel map's bound, the
+  `ID` value by `COLUMNS`, bits outside fields, `LAST_TRAILER`'s flag order
+  and reset, when a header is taken and when `CONFIG` may change, the status
+  bound from a port event, the first ERROR cycle and the clock periods
+  covered (doc/interface.rst, doc/plan.rst).
+- Release 1.1's findings on the release record: the release table, the
+  figures of doc/integration.rst from the release run, sign-off's placed
+  cells with the taps beside them, and hold and the models' agreement
+  before (release 1.1) and after (release 1.3) in the table above.
 
-- Release 1.1's flow rebuilt on a new machine from the committed files
-  (run F0, `make final THREADS=8`, 1 h 22 min with one ECO try) gave
-  release 1.1's figures: 49,953 cells with taps, 52.56%, setup +15.5 ps and
-  hold +4.1 ps at the final stage, insertion 297.8 ps, skew 65.1 ps.
-- The ECO's detailed route converges (run E, 0 markers), since new cells
-  keep each tile within 68% of its sites.
-- Release 1.1 rebuilt again on a new machine (run G0, `make final
-  THREADS=8`, 1 h 6 min) and signed off again (SIGNOFF PASS, 29 passed,
-  setup +12.558 ps, hold +4.106 ps).
-- What `nets_rerouted` counts: a trial route that held every other wire
-  gave 2,055 for the 2,057 nets it routed, so the figure counts the new
-  nets, and the plan's goal of 400 (start nets only) cannot be met. The
-  pending row and doc/eco1.rst say so; the goal stays as set.
-- The second route retries DRT-1231 stops as the first does (4694c36);
-  in run G it passed the stop that held run F.
+Open:
 
-Open: ECO 1's timing, clock and electrical misses of run E (setup
--98.3 ps, clock slew 66.4 ps, insertion 350.2 ps and skew 116.6 ps, 43
-slew pins, port buffers on `ahb_hrdata[0..19]`), which the timing ECO
-stage `8_4_fix` is written to close. In runs F and G it took setup at SS
-from -98.3 ps to +10.0 ps and hold at FF to +5.1 ps on partly estimated
-wires; its route stopped in run G with DRT-0206 (checkConnectivity error
-on six new nets, cause not found), so no database with the timing ECO has
-been finished or signed off. A trial outside the flow that routed every
-net of the fix stage's database again (0 markers in 40 minutes) read
--35.5 ps of setup at SS and -14.2 ps of hold at FF on the new logic with
-extracted wires, skew 107.9 ps and 39 slew pins: the fix stage's +10.0 ps
-on estimated wires does not hold once its nets are routed. A sign-off run
-on that trial database (not recorded) failed only slack, electrical (slew),
-goals and record; clocks, port buffers, drc, lvs, frozen, equiv, rtl and
-gatesim passed (runs/functional_eco1.rst, full-reroute trial). The nets-rerouted goal
-(2,747 against 400) stands in signoff/pending.
+- Utilization 54.06% (run 11) against the band of 52% to 54% that `make
+  check-targets` holds, so `make signoff` ends with that one failure. The
+  outline is the chip's and stays, and `LAST_CYCLES` adds about 1,700 cells
+  at it (finding E7 expected 53.6%). Run 10, before the mends, was at 53.68%.
+- The hold ECO stage stopped twice with DRT-1231 in run 11, on two pins that
+  now join release 1.1's four in `flow/eco_pins.txt`. A rebuild of the same
+  `6_final` starts from all six; one of a changed netlist can meet new ones.
+  The cause of the two new stops was not traced.
+- No `make signoff` has run in a fresh checkout with an empty `build/` at
+  one commit: run 11 built its layout at 8269177 and signed off at a27bfca
+  in the same clone, with only the testbench, documents, one sign-off
+  crossing entry, the ECO pin list and the views script changed between.
 
 Known weaknesses and what was not done:
 
-- No clean `make signoff` of both databases has run. The frozen part was
-  rebuilt in run F0; the ECO part reached a finished database once (run E),
-  with the scripts before the timing ECO stage.
-- On the ECO's database the models' agreement, pin order, flat timing and
-  pair timing are not measured. Release 1.1's hold at FF is +4.1 ps and its
-  models have 1.1 ps to spare at SS input setup; run E's hold at FF is
-  +4.8 ps.
-- The new flops join the scan chains at the nearest start flop's output;
-  two splices are 104.9 um and 148.8 um long (chains 6 and 5, run E).
-- The timing ECO stage's figures read the nets it changes without wires.
-- The timing ECO's route (`8_4_route`) retries only DRT-1231 stops; the
-  DRT-0206 stop of run G ends the stage.
-- `LAST_CYCLES` one status update behind `BLOCK_COUNT` passes in normal
-  traffic, since it looks like an output stall (review finding E2); only
-  the reads around the resets catch it. Seven values of an eight-trailer
-  burst in the in-flight test are not read.
+- In the lock comparison of run 11 the clone had no lock to read (`lock`
+  N/A); `signoff run --only lock` passed in this checkout.
+- The Murphi model does not reject a bound kept across the receiver's own
+  reset, since its numbers run on across a reset; it leaves out the matching
+  of faces to waiting blocks.
+- The single-copy bench does not compare the data values of a block sent
+  again after a reset that lost a face, only its trailer and word count.
+- A scratch two-copy case in which the neighbor held both buffer pairs with
+  full faces did not hang on the old RTL; the committed case uses empty
+  faces.
+- `STATUS` bit 0 reads 0 during a reset of `clk` alone; no bench run checks
+  that reading.
+- The unit bench `tb/unit/sce_front_tb.sv` does not build (it lacks
+  `u_input_edge_*` and the bound ports), and no make target runs the unit
+  benches.
 - Mutants that only a zero-delay clock gate inversion makes, or an early
   saturation that gives the same value, are not caught at the ports.
-- Three delay cells still sit on stream inputs at +12.6 ps, and port skew on
-  `clk` at FF is 40.3 ps against 47.05 ps (release 1.1).
 - Hold in a flat timing of the whole chip has not been run.
-- `duplicates` lists repeats that the ECO adds: its synthesis script
-  repeats the frozen one's settings (flow/synth.tcl is frozen and names its
-  top and sources itself), the insertion and route stages share a block of
-  timing reports, and the ECO route's retry loop repeats the frozen one. The timing ECO stage adds three: its opening
-  lines repeat the repair stage's, its rules for guides and route repeat
-  the first route's with other stage names (one make function could serve
-  both), and its list of the start database's cells repeats the picture
-  script's.
-- doc/integration.rst gives release 1.1's figures (run 9, checked again in
-  run E0). Release 1.2's will come from the ECO's release run.
+- `duplicates` lists, among the new code, the halo store's bound comparison
+  beside its face start comparison (same shape, other signals) and a few
+  testbench blocks of the same shape.
 
 ## Using the repository
 
@@ -183,28 +161,23 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, `signoff run signoff/sce.toml --only
-lock,design,bench,coverage,mutants`, the ECO's patched copy with its model
-self-checks and `signoff run signoff/sce_eco1.toml --only design,bench`,
-then synthesis, floorplan, grid and placement, the floorplan check and its
-failing case, and `signoff run --early` on the placed database. Other
-targets:
+lock,design,bench,coverage,mutants`, then synthesis, floorplan, grid and
+placement, the floorplan check and its failing case, and `signoff run
+--early` on the placed database. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | builds the testbench in Verilator and runs the twelve runs of `design.json` |
-| `make pair` | the two-copy test: two blocks joined by their halo links, each reset alone and both with release offsets |
+| `make pair` | the two-copy test: two blocks joined by their halo links, each reset alone and both with release offsets (`resets`), and one copy reset alone while its neighbor is ahead (`row`) |
 | `make model` | the Murphi model of the halo link (needs rumur, Debian package `rumur`) |
 | `make cases` | writes `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | the flow, stage by stage, into `build/sce` |
-| `make final` | fill and extraction (`6_final`), the ECO stage on the routed database, and release 1.1's final database `7_eco` with its GDS and picture |
-| `make eco1-source` | the patched copy of the sources in `build/sce_eco1/src` and its design description |
-| `make eco1` | ECO 1 on `7_eco`: synthesis, insertion, repair and routing, final stage, GDS and picture, in `build/sce_eco1` |
-| `make views` | the hand-off views of release 1.1 in `build/sce/views`; with `BUILD=build/sce_eco1 FINAL_NAME=8_eco1`, those of release 1.2 |
-| `make -j2 signoff THREADS=8` | both databases, both sign-off runs, and the project's own checks on both |
+| `make final` | fill and extraction (`6_final`), the hold ECO stage on the routed database, and the final database `7_eco` with its GDS and picture |
+| `make views` | the hand-off views in `build/sce/views` |
+| `make signoff THREADS=8` | the flow, the sign-off run and the project's own checks |
 
 The project's own checks, each with a target that shows it failing on a
-broken copy (`-bad`), run on release 1.1's database, and on the ECO's with
-`BUILD=build/sce_eco1 FINAL_NAME=8_eco1 SIGNOFF_OUT=build/signoff/sce-eco1`:
+broken copy (`-bad`):
 
 | target | what it checks |
 |---|---|
@@ -214,21 +187,14 @@ broken copy (`-bad`), run on release 1.1's database, and on the ECO's with
 | `make flat-timing` | the design is one level, so this times the flat final netlist with sign-off's parasitics at SS and FF and compares with sign-off's slack |
 | `make check-views` | each corner's Liberty model against the block's own timing at every port |
 | `make pair-timing` | two abutted copies, both halo links, from the models and flat |
-| `make eco1-names` | the new module's registers and clock gates carry, under the instance's path, the names of the full synthesis |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
 
-A clean `make -j2 signoff THREADS=8` is planned to fit in one session with
-margin. Measured on this machine kind: release 1.1's flow to `7_eco` took
-1 h 22 min at eight threads with one ECO try (run F0), its sign-off run
-about 40 minutes at `-j 4`; the ECO's insertion, repair and guides took
-10 minutes and its first detailed route 32 minutes at ten threads (run F).
-With `-j2`, the ECO's build (about 1 h with both routes) runs beside the
-frozen database's sign-off, and the ECO's sign-off beside the frozen
-database's own checks: about 3 h 30 min in all, at eight threads
-throughout, the count with which release 1.1's database was rebuilt
-exactly (runs 9 and F0).
+Measured on this machine kind in run 11: `make final THREADS=8` took 1 h 46
+min in a clean clone, about 45 minutes of it in three tries of the hold ECO
+stage, on a machine shared with other jobs; `signoff run -j 8` about 16
+minutes and the own checks about 20 minutes more.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
@@ -237,8 +203,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Hand-off views
 
-`make views` writes them from a final database into `BUILD/views`, for
-release 1.2 from `build/sce_eco1/8_eco1.odb`:
+`make views` writes them from the final database `build/sce/7_eco.odb` into
+`build/sce/views`:
 
 | file | contents |
 |---|---|
@@ -257,14 +223,14 @@ resets, power, scan and what the models contain.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), interface, review table, verification and integration notes, and the plan of ECO 1 |
-| `rtl/` | SystemVerilog, one module per file, top `sce` (release 1.1; ECO 1's change is in `eco/`) |
-| `eco/` | ECO 1's patches: RTL, interface specification, model, testbench |
+| `doc/` | the plan (specification, floorplan and clocking), interface, review table, verification and integration notes |
+| `rtl/` | SystemVerilog, one module per file, top `sce` |
+| `eco/eco1/` | ECO 1 on release 1.1's database: patches, stages, sign-off configuration and plan, outside `make` and CI (they run at 41dc9bf) |
 | `tb/` | the top-level testbench, the two-copy test, unit benches in `tb/unit/`, the scan and four-state benches, local kit cell models in `tb/models/` |
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated cases and the failing inputs of the project's own checks |
 | `formal/` | the Murphi model of the halo link |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/`, `make/` | Yosys and OpenROAD scripts, one per stage, the project's own checks and their make targets |
-| `signoff/` | sign-off configurations (`sce`, `sce-eco1`) and the locked limits |
+| `signoff/` | the sign-off configuration `sce`, the locked limits and the pending list |
 | `runs/` | run table and records |
