@@ -21,7 +21,7 @@ the releases.
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) and on two rebuilds on new machines (runs F0, G0) |
 | 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off; replaced by release 1.3, which lays out the same function from the RTL |
-| 1.3 | @COMMIT@ (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | SIGNOFF PASS, 27 passed, with the locked limits; every own check passes except utilization (54.06% against 52% to 54%) |
+| 1.3 | a27bfca (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | SIGNOFF PASS, 27 passed, with the locked limits; every own check passes except utilization (54.06% against 52% to 54%) |
 
 **Release 1.3 is signed off by the `signoff` command, and misses one of the
 project's own targets: utilization is 54.06% at release 1.1's outline, over
@@ -193,8 +193,9 @@ committed files.
 
 Measured on this machine kind in run 11: `make final THREADS=8` took 1 h 46
 min in a clean clone, about 45 minutes of it in three tries of the hold ECO
-stage, on a machine shared with other jobs; `signoff run -j 8` about 16
-minutes and the own checks about 20 minutes more.
+stage, on a machine shared with other jobs. The release `make signoff
+THREADS=8` at a27bfca, with the layout built, took about 50 minutes: the
+sign-off run about 20 and the own checks about 30.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
