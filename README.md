@@ -21,11 +21,13 @@ the releases.
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) and on two rebuilds on new machines (runs F0, G0) |
 | 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off; replaced by release 1.3, which lays out the same function from the RTL |
-| 1.3 | a27bfca (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | SIGNOFF PASS, 27 passed, with the locked limits; every own check passes except utilization (54.06% against 52% to 54%) |
+| 1.3 | a27bfca (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | not signed off: utilization 54.06% against the project's band of 52% to 54% (`make check-targets`, listed in `signoff/pending`); `signoff` gives SIGNOFF PASS, 27 passed, with the locked limits, and every other own check passes |
 
-**Release 1.3 is signed off by the `signoff` command, and misses one of the
-project's own targets: utilization is 54.06% at release 1.1's outline, over
-the band of 52% to 54%.** Release 1.1 stays signed off as it was.
+**Release 1.3 is not signed off.** Its utilization is 54.06% at release
+1.1's outline, over the project's band of 52% to 54%, so `make
+check-targets` fails, and the miss stands in `signoff/pending`. The
+`signoff` command gives SIGNOFF PASS at every level with the locked limits,
+and every other own check passes. Release 1.1 stays signed off as it was.
 
 ## Release 1.3
 
@@ -118,9 +120,11 @@ Closed here:
 Open:
 
 - Utilization 54.06% (run 11) against the band of 52% to 54% that `make
-  check-targets` holds, so `make signoff` ends with that one failure. The
-  outline is the chip's and stays, and `LAST_CYCLES` adds about 1,700 cells
-  at it (finding E7 expected 53.6%). Run 10, before the mends, was at 53.68%.
+  check-targets` holds, so `make signoff` ends with that one failure and
+  release 1.3 is not signed off; the miss stands in `signoff/pending` under
+  `check-targets`. The outline is the chip's and stays; `LAST_CYCLES` and
+  the two reset mends add their cells, and their clock and hold buffers, at
+  it (finding E7 expected 53.6%).
 - The hold ECO stage stopped twice with DRT-1231 in run 11, on two pins that
   now join release 1.1's four in `flow/eco_pins.txt`. A rebuild of the same
   `6_final` starts from all six; one of a changed netlist can meet new ones.
