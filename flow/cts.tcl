@@ -58,10 +58,15 @@ puts "cts: $halo_count halo registers on their own tree"
 
 # clk and fclk get a tree each. SLVT buffers keep the insertion delay of clk
 # under 350 ps from the mid-south pin to the corners of the south band.
+# BUFx12f at the roots and BUFx10 below them give about 296 ps of insertion
+# and 51 ps of skew at SS after the tree stage. The tree builder's dummy loads are
+# left out: on this design they were 627 cells and 77 um2, and skew was 71 ps
+# with them against 55 ps without (runs/run12.rst).
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx10_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # SRAM CLOCKS ON THE REGISTER TREE

@@ -34,9 +34,8 @@ read_verilog $::env(FINAL_NETLIST)
 link_design sce
 read_spef $::env(PARASITICS)
 
-# The count is kept for the record. It includes the drivers of unused ports,
-# of SRAM outputs that are not read and of the tree's dummy loads, which have
-# no wire.
+# The count is kept for the record. It includes the drivers of unused ports
+# and of SRAM outputs that are not read, which have no wire.
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

@@ -13,8 +13,8 @@ $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {
 
 # SLOW LEAF ON THE HALO TREE
 # The walk goes from the halo tree's root down the first buffer of each net
-# to a buffer that drives registers only, passing over the tree's dummy
-# loads, which drive nothing. That leaf becomes a delay cell, so its
+# to a buffer that drives registers only, passing over any buffer that
+# drives nothing. That leaf becomes a delay cell, so its
 # registers arrive late.
 set leaf [$block findInst clkbuf_halo_root]
 if {$leaf eq "NULL"} {
