@@ -122,8 +122,9 @@ OWN_CHECKS := scan-shift scan-shift-bad four-state four-state-bad check-targets 
 # Pins found so on a 6_final are kept in flow/eco_pins.txt, in the order in
 # which the tries found them, so that a rebuild of the same 6_final starts
 # from that list and its first try runs as the last try of that build. Release
-# 1.1's 6_final had the first four (runs/functional_eco1.rst), and release
-# 1.3's stopped on the last two as well (runs/run10.rst).
+# 1.1's 6_final had the first four (runs/functional_eco1.rst), release 1.3's
+# stopped on the next two as well (runs/run10.rst), and release 1.4's on the
+# last two (runs/run12.rst).
 eco: $(BUILD)/7_eco.gds
 
 $(STAMPS)/eco.stamp: $(BUILD)/6_final.odb FORCE | $(STAMPS)
