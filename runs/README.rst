@@ -304,11 +304,22 @@ core. The records below give the reports' own lines, the cause and the fix.
      - -60.7 (placed), +0.7 (tree), -6.8 (global route), +17.8 (final stage), +18.0 (after the ECO); sign-off +11.5
      - 0
      - +3.7 (FF, after the ECO); sign-off +3.7 (every mode)
-     - 92 by the tree repair; 84 cells added by the ECO
+     - 1,528 at the tree stage, 1,991 in the final database (``scripts/area_census.tcl``); 84 cells added by the ECO
      - none
      - 0
      - 15,825 with macros and taps
      - 54.06% final (over 54%)
+   * - :doc:`run12`
+     - 0e30eb8 (release 1.4; release 1.3's RTL, smaller clock tree)
+     - GDS, hold ECO (third try) and a whole sign-off run (``make signoff THREADS=8`` in a fresh clone with an empty ``build/``)
+     - -60.7 (placed), +0.2 (tree), -4.8 (global route), +17.4 (final stage), +17.3 (after the ECO); sign-off +17.3
+     - 0
+     - +3.4 (FF, after the ECO); sign-off +3.4 (every mode)
+     - 1,325 by the tree repair, 1,488 in the final database; 0 cells added by the ECO
+     - none
+     - 0
+     - 15,667 with macros and taps
+     - 53.52% final
    * - :doc:`reset_faults`
      - 5ac4ad1 and 8269177
      - testbench only: the two new tests before and after the mends

@@ -49,7 +49,7 @@ the testbench and documents, so no stage ran again.
    * - clock tree, after repair
      - +0.7
      - +3.5
-     - 92 hold buffers; skew 71.3 ps
+     - 1,528 hold buffers (``scripts/area_census.tcl``); skew 71.3 ps
    * - global route, after repair
      - -6.8
      - -1.5

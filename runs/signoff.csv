@@ -2,20 +2,20 @@ name,figure,value
 sce,bench_block_cycles,33176.3
 sce,bench_block_pairs,2057.5
 sce,bench_columns,2
-sce,cell_area_um2,7274.24
+sce,cell_area_um2,7116.48
 sce,column_cycles_per_pair,32.2491
 sce,core_area_um2,29275.2
 sce,die_area_um2,30078.2
 sce,excepted_endpoints,412
 sce,exceptions,16
-sce,hold_slack_ns,0.003677
+sce,hold_slack_ns,0.003368
 sce,max_delays_ns,0.941
 sce,period_ns,0.941
-sce,power_mw,77.8903
-sce,setup_slack_ns,0.011486
+sce,power_mw,77.7862
+sce,setup_slack_ns,0.017263
 sce,synth_cells,43701
 sce,timed_endpoints,61277
-sce,wire_length_um,330020
+sce,wire_length_um,330998
 sce-eco1,bench_block_cycles,33176.3
 sce-eco1,bench_block_pairs,2057.5
 sce-eco1,bench_columns,2
