@@ -244,7 +244,7 @@ corrected plan.
        multiplexer feeds only a head stamp register, which the comparator
        and the subtractor read; 284 ps of slack at synthesis. The first form
        without that register was placed at -447 ps and dropped.
-     - sign-off ``slack`` on release 1.3 (run 11), whose worst setup paths
+     - sign-off ``slack`` on release 1.4 (run 12), whose worst setup paths
        are in the array, not in the new logic
    * - E5
      - The skid buffer's push is a combinational net that may not survive
@@ -255,8 +255,8 @@ corrected plan.
        synthesised alone and its cells take the instance's name; the OR
        gates are named cells.
      - ``equiv`` and ``rtl`` passed on ECO 1's inserted database with ``make
-       eco1-names`` (at 41dc9bf). Release 1.3 is synthesised whole, and
-       ``equiv`` and ``rtl`` cover it (run 11)
+       eco1-names`` (at 41dc9bf). Release 1.4 is synthesised whole, and
+       ``equiv`` and ``rtl`` cover it (run 12)
    * - E6
      - Fill taken out under new cells counts as removed start cells, and
        ``repair_timing`` may swap pins, clone gates or remove buffers of
@@ -265,14 +265,15 @@ corrected plan.
      - ``[frozen]`` leaves fill out of the placement comparison. Repair runs
        with pin swaps, cloning and buffer removal off.
      - ``frozen`` passed on ECO 1's inserted database (0 removed, 0 moved).
-       Release 1.3 is a new layout, to which this does not apply
+       Release 1.4 is a new layout, to which this does not apply
    * - E7
      - About 345 um2 of new cells take utilization from 53.0% to 54.2%.
      - medium
      - The design's utilization is 52.56% by the project's measure; the
        new cells are expected to give about 53.6%, inside 54%.
-     - ``make check-targets`` on release 1.3 (run 11): 54.06%, over the
-       band; the finding stands and is open
+     - ``make check-targets`` on release 1.4 (run 12): 53.52%, inside the
+       band, with the clock tree of ``flow/cts.tcl``; release 1.3 (run 11)
+       was at 54.06%
    * - E8
      - The cycle counter has no reset, so a four-state simulation reads X in
        ``LAST_CYCLES``.
@@ -281,7 +282,7 @@ corrected plan.
        value gives the same counts, which gate simulation from random
        starts shows; ``ahb_hrdata`` is data, not a control output.
      - sign-off ``gatesim`` (random starts) and ``make four-state`` on
-       release 1.3 (run 11)
+       release 1.4 (run 12)
    * - E9
      - The FIFO can hold 17 starts, not 18: a header in the edge register
        is not started yet.

@@ -34,7 +34,7 @@ each other, the hold margin that the halo budgets leave (see Two abutted
 copies). ``fclk`` is unrelated to ``clk``.
 
 The insertion delay of ``clk`` from the pin to the registers is given below
-for release 1.3's extracted database (run 11), from the final stage's figures
+for release 1.4's extracted database (run 12), from the final stage's figures
 for the registers. The chip's tree balances the block's ``clk`` pin
 against its own registers with the mean figure. The models carry the
 shortest and longest figure on their clock pins.
@@ -47,13 +47,13 @@ shortest and longest figure on their clock pins.
      - longest (ps)
      - skew (ps)
    * - SS
-     - 251
-     - 283
-     - 62
+     - 252.3
+     - 277.0
+     - 46.5
    * - FF
-     - 164
-     - 193
-     - 55
+     - 158.8
+     - 175.7
+     - 37.2
 
 Port budgets
 ------------
@@ -249,7 +249,7 @@ every arc whose path starts or ends at a macro is an estimate at SS and FF.
 ``make check-views`` times every port of an empty wrapper around the model
 and of the flat block, both with the hand-off SDC (5% OCV, 28 ps and 8 ps of
 uncertainty, BUFx4 drivers and the port loads), and compares their slacks
-with a limit of 10 ps. On release 1.3's final database (run 11) the worst
+with a limit of 10 ps. On release 1.4's final database (run 12) the worst
 differences, model minus flat, are:
 
 .. list-table::
@@ -261,19 +261,19 @@ differences, model minus flat, are:
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +5.9
-     - -4.2
-     - -3.8
-     - +5.2
-   * - TT
-     - +5.5
+     - +6.0
      - -4.8
-     - -4.4
+     - -4.3
+     - +5.4
+   * - TT
+     - +5.4
+     - -5.1
+     - -4.6
      - +4.9
    * - FF
      - +4.9
-     - -4.7
-     - -4.2
+     - -4.9
+     - -4.4
      - +4.4
 
 Nearly all of the difference is one offset on every ``clk`` port, from the
@@ -282,7 +282,7 @@ the driver sees that wire as a resistive net. On the model it sees the net's
 total capacitance as a lumped load, and the arcs add the wire's delay from an
 ideal source. With the SDC's BUFx4 the model's clock arrives about 5 ps late,
 so the model is optimistic by that much on input setup and output hold, and
-pessimistic on input hold and output setup. At SS this leaves 4.1 ps of the
+pessimistic on input hold and output setup. At SS this leaves 4.0 ps of the
 10 ps on input setup, so a chip that drives ``clk`` with a weaker cell than
 BUFx4 should check the offset again.
 
@@ -345,7 +345,7 @@ eight nets have no timed path on either side.
 Results
 ~~~~~~~
 
-These figures come from release 1.3's final database and its views (run 11).
+These figures come from release 1.4's final database and its views (run 12).
 Slacks are in
 ps with 35 ps of skew between the copies, and the difference is that of the
 path with the largest disagreement, model minus flat.
@@ -362,79 +362,79 @@ path with the largest disagreement, model minus flat.
    * - SS
      - setup
      - west to east
-     - 218.6
-     - 217.7
-     - +5.2
+     - 335.9
+     - 335.0
+     - +4.5
    * - SS
      - setup
      - east to west
-     - 210.4
-     - 209.4
-     - +7.2
+     - 212.6
+     - 211.5
+     - +4.5
    * - SS
      - hold
      - west to east
-     - 182.1
-     - 182.6
-     - -4.7
+     - 153.1
+     - 153.4
+     - -4.0
    * - SS
      - hold
      - east to west
-     - 226.1
-     - 227.5
-     - -7.0
+     - 147.6
+     - 148.9
+     - -4.1
    * - TT
      - setup
      - west to east
-     - 431.1
-     - 430.5
-     - +4.1
+     - 505.9
+     - 505.4
+     - +3.4
    * - TT
      - setup
      - east to west
-     - 413.0
-     - 412.4
-     - +5.7
+     - 417.9
+     - 417.3
+     - +3.4
    * - TT
      - hold
      - west to east
-     - 101.3
-     - 101.6
-     - -3.2
-   * - TT
-     - hold
-     - east to west
-     - 132.2
-     - 133.1
-     - -4.8
-   * - FF
-     - setup
-     - west to east
-     - 545.0
-     - 544.8
-     - +3.2
-   * - FF
-     - setup
-     - east to west
-     - 525.0
-     - 524.8
-     - +4.6
-   * - FF
-     - hold
-     - west to east
-     - 56.0
-     - 56.2
+     - 85.6
+     - 85.8
      - -2.4
+   * - TT
+     - hold
+     - east to west
+     - 77.7
+     - 78.4
+     - -2.5
+   * - FF
+     - setup
+     - west to east
+     - 598.4
+     - 598.0
+     - +2.6
+   * - FF
+     - setup
+     - east to west
+     - 531.1
+     - 530.9
+     - +2.7
+   * - FF
+     - hold
+     - west to east
+     - 45.7
+     - 45.9
+     - -1.8
    * - FF
      - hold
      - east to west
-     - 78.0
-     - 78.9
-     - -3.7
+     - 36.4
+     - 37.0
+     - -2.1
 
 Both links meet setup and hold at every corner, from the models and flat,
-with at least 56.0 ps to spare (FF hold, west to east), and the models agree
-with the flat pair within 7.2 ps on every timed halo path.
+with at least 36.4 ps to spare (FF hold, east to west), and the models agree
+with the flat pair within 4.5 ps on every timed halo path.
 
 ``make pair-timing-bad`` shortens every clock-to-output arc on the east edge
 of a copy of the FF model by 150 ps and times it against the last run's flat
@@ -442,7 +442,7 @@ figures. It passes only if the check then reports a negative hold slack from
 the models on the west-to-east link at FF and a disagreement with the flat
 pair on that link's hold, neither of which the last run reported, and if a
 session given a model that does not exist leaves its figures missing and
-fails. On run 4's database the broken model gave a hold slack of −63.2 ps and
-disagreed by up to 144.6 ps. ``make pair-timing`` takes about ten minutes at
+fails. On release 1.4's database (run 12) the broken model gave a hold slack
+of −96.8 ps and disagreed by up to 144.3 ps. ``make pair-timing`` takes about ten minutes at
 four threads, almost all of it in the three flat sessions of about 0.9 GB
 each.

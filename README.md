@@ -9,7 +9,7 @@ chip in two rows of eight. The compute clock is 1.0625 GHz (941 ps) at SS, the
 AHB-Lite fabric clock 400 MHz. The block holds nine SRAM macros and two array
 columns on a 122.634 x 245.268 um outline.
 
-<img src="runs/run11_final.png" width="160" alt="final layout of sce, run 11 (release 1.3)">
+<img src="runs/run12_final.png" width="160" alt="final layout of sce, run 12 (release 1.4)">
 
 ## Releases
 
@@ -21,19 +21,20 @@ the releases.
 | 1.0 | edd60a0 (flow of 1a37b55) | `build/sce/7_eco.odb` | run 8, `make signoff` in a clean checkout | not signed off: clock slew at one register |
 | 1.1 | 1112c96 (flow of f573a9f) | `build/sce/7_eco.odb` | run 9, `make signoff` in a clean checkout at 0721c6f, continued at f573a9f from the ECO stage | SIGNOFF PASS with `--release`; again SIGNOFF PASS with `signoff` 1.6d on the same database (run E0) and on two rebuilds on new machines (runs F0, G0) |
 | 1.2 | not released | `build/sce_eco1/8_eco1.odb`, ECO 1 on release 1.1's database | runs E, F and G (runs/functional_eco1.rst) | not signed off; replaced by release 1.3, which lays out the same function from the RTL |
-| 1.3 | a27bfca (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | not signed off: utilization 54.06% against the project's band of 52% to 54% (`make check-targets`, listed in `signoff/pending`); `signoff` gives SIGNOFF PASS, 27 passed, with the locked limits, and every other own check passes |
+| 1.3 | a27bfca (layout of 8269177) | `build/sce/7_eco.odb` | run 11, `make final` and `make signoff THREADS=8` in a clean clone | not signed off: utilization 54.06% against the project's band of 52% to 54% (`make check-targets`); `signoff` gives SIGNOFF PASS, 27 passed, with the locked limits, and every other own check passes; replaced by release 1.4 |
+| 1.4 | 0e30eb8 (ECO pin list of da94851) | `build/sce/7_eco.odb` | run 12, `make signoff THREADS=8` in a fresh clone with an empty `build/` at 0e30eb8 | SIGNOFF PASS, 28 passed, with the locked limits; again SIGNOFF PASS with `--release` on the same database (29 passed, `record` included); every own check passes, utilization 53.52% |
 
-**Release 1.3 is not signed off.** Its utilization is 54.06% at release
-1.1's outline, over the project's band of 52% to 54%, so `make
-check-targets` fails, and the miss stands in `signoff/pending`. The
-`signoff` command gives SIGNOFF PASS at every level with the locked limits,
-and every other own check passes. Release 1.1 stays signed off as it was.
+**Release 1.4 is signed off.** The `signoff` command gives SIGNOFF PASS
+at every level with the locked limits, every own check passes, and
+`signoff/pending` is empty. Release 1.3 is not signed off: its utilization
+is 54.06%, over the project's band of 52% to 54%. Release 1.1 stays signed
+off as it was.
 
-## Release 1.3
+## Releases 1.3 and 1.4
 
-Release 1.3 is one new layout of the RTL, with the same outline, macros,
-pins and pin order as release 1.1, so the chip's floorplan holds. Against
-release 1.1 the RTL has three changes:
+Releases 1.3 and 1.4 are new layouts of one RTL, with the same outline,
+macros, pins and pin order as release 1.1, so the chip's floorplan holds.
+Against release 1.1 the RTL has three changes:
 
 - `LAST_CYCLES` at 0x020, the `clk` cycles of the last completed block,
   from the acceptance of its header on the input stream to the acceptance
@@ -52,39 +53,45 @@ release 1.1 the RTL has three changes:
   `IRQ_STATUS`. The compute half of the status handshake is reset by
   `frst_n` through a synchronizer on `clk`, not by `rst_n` (finding F2).
 
+Release 1.4 lays out release 1.3's RTL with one change to the flow: the
+clock tree has BUFx12f roots, BUFx10 below them and none of the tree
+builder's dummy loads (`flow/cts.tcl`). That takes 125 um2 off the tree
+stage and about 500 hold buffers off the final database, and brings
+utilization from 54.06% to 53.52%.
+
 Run 10 laid out the RTL with `LAST_CYCLES` before the two mends, as a trial
-of the flow on the larger design; run 11 is the release run
-(runs/run10.rst, runs/reset_faults.rst).
+of the flow on the larger design; run 11 is release 1.3's run and run 12
+release 1.4's (runs/run10.rst, runs/run12.rst, runs/reset_faults.rst).
 
 ## Targets and results
 
 Release 1.1's column is run 9's, which run E0 repeated on the same database
-with `signoff` 1.6d (SIGNOFF PASS, 29 passed). Release 1.3's column is run
-11's: its final database, its sign-off run and the project's own checks in
+with `signoff` 1.6d (SIGNOFF PASS, 29 passed). Release 1.4's column is run
+12's: its final database, its sign-off run and the project's own checks in
 the same `make signoff`.
 
-| target | limit | release 1.1, `sce` (run 9, E0) | release 1.3, `sce` (run 11) | source |
+| target | limit | release 1.1, `sce` (run 9, E0) | release 1.4, `sce` (run 12) | source |
 |---|---|---|---|---|
-| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | +11.5 ps (`halo_e_rx_data[78]` to its pin register) | sign-off `slack` |
-| hold, every mode and corner | slack at least 0 | +4.1 ps | +3.7 ps at FF (`km_bm_re_reg` to `u_bitmap1`) | sign-off `slack` |
-| clock slew | at most 60 ps at TT | 30.1 ps at most | 27.8 ps at most | sign-off `clocks` |
+| compute clock, setup | 941 ps at SS, slack at least 0 in every mode | +12.6 ps | +17.3 ps (`u_core.u_array.operand_weights[65]_reg` to `products[8][14]_reg`) | sign-off `slack` |
+| hold, every mode and corner | slack at least 0 | +4.1 ps | +3.4 ps at FF (`u_front.u_halo_store.rx_word[118]_reg` to `feature[118]_reg`) | sign-off `slack` |
+| clock slew | at most 60 ps at TT | 30.1 ps at most | 20.4 ps at most | sign-off `clocks` |
 | throughput, `block_cycles * columns / block_pairs` | at most 34 | 32.25 | 32.25 | sign-off `goals` (bench `test=workload`) |
 | outline | die at most 30,100 um2, 1:2 | 122.634 x 245.268 um, 30,078 um2 | the same | sign-off `goals` |
-| utilization | 52% to 54% (target 53%) | 52.56% | 54.06% (fails) | `make check-targets` |
-| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 48,329 (sign-off's `placed_cells`), with 4,241 taps beside them | sign-off `placement` |
-| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | 287.2 ps, 66.2 ps, 26.8 ps | `make check-targets` |
-| SLVT share | at most 35% of cells | 5.25% | 4.95% | `make check-targets` |
-| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | 640 of 640 tracks, 82.10% of M7 free | `make check-targets` |
+| utilization | 52% to 54% (target 53%) | 52.56% | 53.52% | `make check-targets` |
+| placed cells | about 50,000 | 45,712 (sign-off's `placed_cells`), with 4,241 taps beside them | 47,331 (sign-off's `placed_cells`), with 4,241 taps beside them | sign-off `placement` |
+| clock tree at SS | insertion at most 350 ps, skew within 80 ps, halo registers within 40 ps | 297.8 ps, 65.1 ps, 19.4 ps | 277.0 ps, 46.5 ps, 17.7 ps | `make check-targets` |
+| SLVT share | at most 35% of cells | 5.25% | 4.94% | `make check-targets` |
+| M7 feeder bands | one third of the tracks free | 640 of 640 tracks, 82.57% of M7 free | 640 of 640 tracks, 83.82% of M7 free | `make check-targets` |
 | pins | halo at matched offsets, streams and AHB by edge | 1,083 ports on their edges, 292 halo pairs facing | the same | `make check-targets` |
-| pin order | equal to release 1.1's | not applicable | equal: `sce_pins.csv` of run 11's views and of release 1.1's floorplan (1112c96) do not differ | `diff` of the two files |
+| pin order and macros | equal to release 1.1's | not applicable | equal: `sce_pins.csv` of run 12's views and of release 1.1's floorplan (1112c96) do not differ, and the nine macros have the same places and orientations | `diff` of the two files and of the macro lists |
 | full scan | every flop in a chain | 9,034 flops, 8 chains; shift passes | 9,592 flops, 8 chains; shift passes | `make scan-shift` |
 | routing | no violation | 0 markers, 0 opens, DRC and LVS pass | 0 markers, 0 opens, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | static IR drop | within 3% per rail | 2.32% (VSS), 2.17% (VDD), an estimate | 2.32% (VSS), 2.17% (VDD), an estimate | sign-off `ir` |
-| power | not bounded | 77.1 mW at TT on the workload | 77.9 mW at TT on the workload | sign-off `power` |
+| power | not bounded | 77.1 mW at TT on the workload | 77.8 mW at TT on the workload | sign-off `power` |
 | RTL against netlist | every register proved | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` (24 of 24) pass | sign-off `rtl`, `equiv`, `gatesim` |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 98.1%, 97.1%; 30 of 30, 20 of 20 | 98.5%, 97.8%; 30 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
-| Liberty models | within 10 ps of the block at every port | 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | 5.9 ps (SS input setup), 5.5 ps (TT), 4.9 ps (FF) | `make check-views` |
-| two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | least margin 56.0 ps (FF hold, west to east), models within 7.2 ps | `make pair-timing` |
+| Liberty models | within 10 ps of the block at every port | 8.9 ps (SS input setup), 8.1 ps (TT), 6.9 ps (FF) | 6.0 ps (SS input setup), 5.4 ps (TT), 4.9 ps (FF) | `make check-views` |
+| two abutted copies | both links meet setup and hold, models within 10 ps of flat | least margin 76.5 ps (FF hold), models within 6.5 ps | least margin 36.4 ps (FF hold, east to west), models within 4.5 ps | `make pair-timing` |
 | flat timing | equal to sign-off's slack | equal within 0.1 ps | equal within 0.1 ps | `make flat-timing` |
 
 Run records are in [runs/](runs/README.rst).
@@ -94,10 +101,15 @@ Run records are in [runs/](runs/README.rst).
 Closed here:
 
 - `LAST_CYCLES` laid out with the rest of the RTL in one flow, on release
-  1.1's outline, macros, pins and pin order. Setup +11.5 ps at SS and hold
-  +3.7 ps at FF at sign-off, with the new logic off the worst paths; ECO 1's
-  misses (setup, clock slew, slew, port buffers, nets rerouted) no longer
-  apply, since no ECO is laid out.
+  1.1's outline, macros, pins and pin order. Setup +17.3 ps at SS and hold
+  +3.4 ps at FF at sign-off (release 1.4), with the new logic off the worst
+  paths; ECO 1's misses (setup, clock slew, slew, port buffers, nets
+  rerouted) no longer apply, since no ECO is laid out.
+- Utilization inside the band: 53.52% on release 1.4 (run 12), against
+  54.06% on release 1.3, from the smaller clock tree (finding E7).
+- `make signoff` in a fresh clone with an empty `build/` at one commit
+  (0e30eb8, run 12): every stage, the views, sign-off with `lock` and the
+  own checks ran from the committed files and passed.
 - The row hang after a reset of one copy while its neighbor is ahead
   (finding F1), in the RTL, the reference model, the Murphi model and the
   specification, with the two-copy `row` test, which stops on the old RTL
@@ -115,29 +127,23 @@ Closed here:
 - Release 1.1's findings on the release record: the release table, the
   figures of doc/integration.rst from the release run, sign-off's placed
   cells with the taps beside them, and hold and the models' agreement
-  before (release 1.1) and after (release 1.3) in the table above.
+  before (release 1.1) and after (release 1.4) in the table above.
 
 Open:
 
-- Utilization 54.06% (run 11) against the band of 52% to 54% that `make
-  check-targets` holds, so `make signoff` ends with that one failure and
-  release 1.3 is not signed off; the miss stands in `signoff/pending` under
-  `check-targets`. The outline is the chip's and stays; `LAST_CYCLES` and
-  the two reset mends add their cells, and their clock and hold buffers, at
-  it (finding E7 expected 53.6%).
-- The hold ECO stage stopped twice with DRT-1231 in run 11, on two pins that
-  now join release 1.1's four in `flow/eco_pins.txt`. A rebuild of the same
-  `6_final` starts from all six; one of a changed netlist can meet new ones.
-  The cause of the two new stops was not traced.
-- No `make signoff` has run in a fresh checkout with an empty `build/` at
-  one commit: run 11 built its layout at 8269177 and signed off at a27bfca
-  in the same clone, with only the testbench, documents, one sign-off
-  crossing entry, the ECO pin list and the views script changed between.
+- Nothing in `signoff/pending`.
 
 Known weaknesses and what was not done:
 
-- In the lock comparison of run 11 the clone had no lock to read (`lock`
-  N/A); `signoff run --only lock` passed in this checkout.
+- The hold ECO stage routes again the nets of every pin in
+  `flow/eco_pins.txt`, even where it has nothing to repair and the pins were
+  found on another layout. In run 12 it added no cell, yet the reroute
+  stopped twice with DRT-1231 on pins beside the listed ones and took 62
+  minutes in three tries; those two pins join the list. The cause of the
+  stops was not traced.
+- The least margin of the two abutted copies fell from 56.0 ps (release
+  1.3) to 36.4 ps (release 1.4, FF hold east to west, with the 35 ps of skew
+  between copies counted); the cause was not traced.
 - The Murphi model does not reject a bound kept across the receiver's own
   reset, since its numbers run on across a reset; it leaves out the matching
   of faces to waiting blocks.
@@ -195,11 +201,11 @@ broken copy (`-bad`):
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
 
-Measured on this machine kind in run 11: `make final THREADS=8` took 1 h 46
-min in a clean clone, about 45 minutes of it in three tries of the hold ECO
-stage, on a machine shared with other jobs. The release `make signoff
-THREADS=8` at a27bfca, with the layout built, took about 50 minutes: the
-sign-off run about 20 and the own checks about 30.
+Measured on this machine kind in run 12: `make signoff THREADS=8` took 2 h
+23 min in a fresh clone with an empty `build/`: 46 minutes from synthesis to
+the final stage (34 of them in detailed routing), 62 in three tries of the
+hold ECO stage, 18 in the sign-off run and 15 in the own checks, views
+included.
 
 Tools the project needs: the `signoff` command (the project's sign-off; the
 project writes no copy or wrapper of its checks), Yosys with `read_slang`,
