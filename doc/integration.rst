@@ -144,8 +144,9 @@ The chip's block former must keep every block within the voxel budget of 256
 stored voxels, counting the block's own voxels, its y and z halo and the x
 halo voxels that the neighbors will send. A block over budget is flagged and
 gives only its trailer. Each row holds at most one x halo voxel a side. All
-copies of a row receive the same block numbers in the same order, and the
-numbers increase as the packet rules of the interface document require.
+copies of a row receive the same new blocks, with the same numbers and in the
+same order, and the numbers increase as the packet rules of the interface
+document require.
 
 Power and metal
 ---------------

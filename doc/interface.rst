@@ -244,9 +244,11 @@ Packet rules:
   block ever reads a weight of the next layer.
 - A block header is held until a feature and bitmap buffer pair is free.
   A header with ``in_last`` set is an empty block.
-- Each block header's number is newer than the previous block header's, as
+- Each new block's header number is newer than the previous new block's, as
   a signed 16-bit difference, so consecutive numbers modulo 2^16 satisfy
-  this rule. Face matching and the lost-face bound after a reset rely on it.
+  this rule. A block that the chip sends again after a reset of ``clk``
+  alone is not a new block and keeps its number. Face matching and the
+  lost-face bound after a reset rely on it.
 - A block's header is taken when the loader starts the block, once a buffer
   pair is free. That can be up to five blocks after the header moved on the
   input stream. "Taken" has this meaning throughout this document.
